@@ -1,0 +1,380 @@
+helene-rfseq interface
+======================
+
+This is what is seen at the ports and registers of rfseq. Cycle and edge
+counts refer to rising edges of the clock named for each port. A signal is
+"sampled at edge E" when it holds its value in the cycle that ends at E.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 80 MHz
+   * - host_clk
+     - in
+     - 1
+     -
+     - host clock, clk divided by 2, within 0.25 ns of clk
+   * - rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - host_rst_n
+     - in
+     - 1
+     - async
+     - host reset, active low
+   * - s_axi_awvalid, s_axi_awready
+     - in, out
+     - 1
+     - host_clk
+     - write address handshake
+   * - s_axi_awaddr
+     - in
+     - 16
+     - host_clk
+     - write byte address
+   * - s_axi_wvalid, s_axi_wready
+     - in, out
+     - 1
+     - host_clk
+     - write data handshake
+   * - s_axi_wdata, s_axi_wstrb
+     - in
+     - 32, 4
+     - host_clk
+     - write data and byte strobes
+   * - s_axi_bvalid, s_axi_bready
+     - out, in
+     - 1
+     - host_clk
+     - write response handshake
+   * - s_axi_bresp
+     - out
+     - 2
+     - host_clk
+     - OKAY (0), SLVERR (2) or DECERR (3)
+   * - s_axi_arvalid, s_axi_arready
+     - in, out
+     - 1
+     - host_clk
+     - read address handshake
+   * - s_axi_araddr
+     - in
+     - 16
+     - host_clk
+     - read byte address
+   * - s_axi_rvalid, s_axi_rready
+     - out, in
+     - 1
+     - host_clk
+     - read data handshake
+   * - s_axi_rdata, s_axi_rresp
+     - out
+     - 32, 2
+     - host_clk
+     - read data and response
+   * - seq_load
+     - in
+     - 1
+     - clk
+     - load seq_time into the timebase and stop it (restart)
+   * - seq_time
+     - in
+     - 48
+     - clk
+     - time to load, in sample periods
+   * - seq_start
+     - in
+     - 1
+     - clk
+     - run the timebase (restart)
+   * - m_axis_tvalid
+     - out
+     - 1
+     - clk
+     - stream running
+   * - m_axis_tdata
+     - out
+     - 32
+     - clk
+     - {Q, I} sample, 16 bits each, two's complement
+   * - m_axis_tid
+     - out
+     - 3
+     - clk
+     - channel of the sample
+   * - unblank
+     - out
+     - 8
+     - clk
+     - one gate for each channel
+   * - acq_marker
+     - out
+     - 1
+     - clk
+     - acquisition marker
+   * - scan_en, test_mode
+     - in
+     - 1
+     -
+     - scan shift enable and test mode, 0 in functional use
+   * - scan_in, scan_out
+     - in, out
+     - 8
+     - clk, host_clk in shift
+     - scan chains
+
+Inputs are driven by a cell no stronger than sky130_fd_sc_hd__buf_2. The
+stream outputs see 10 fF (the upconverter abuts the block), every other
+output 20 fF.
+
+.. list-table:: Port budgets (delay outside the block, from the clock edge)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+   * - seq_load, seq_time, seq_start
+     - core_clk
+     - 6.25 ns input
+   * - m_axis_tvalid, m_axis_tdata, m_axis_tid
+     - core_clk
+     - 5.0 ns output
+   * - unblank, acq_marker
+     - core_clk
+     - 6.5 ns output
+   * - s_axi_*
+     - host_clk
+     - 11 ns input and output
+
+AXI4-Lite port
+--------------
+
+The port serves one access at a time. It asserts s_axi_awready and
+s_axi_wready together for one cycle, only when s_axi_awvalid and
+s_axi_wvalid are both high and no access is in progress, so the address and
+data may arrive in either order. s_axi_arready is asserted for one cycle
+when s_axi_arvalid is high and no access is in progress. When a write and a
+read are both presented in the same cycle, the write is accepted first and
+the read is accepted after its response, so a read of the same address
+returns the written data. The response (bvalid or rvalid) is held until
+its ready is high, and the next access is accepted no earlier than the
+cycle after that handshake. The response time is not fixed. A register
+access answers within 4 host cycles, a memory access within 12.
+
+Responses are OKAY (0) for a completed access, SLVERR (2) for a refused
+memory write or an access cut short by a core reset, and DECERR (3) for an
+address that maps to nothing. A refused or unmapped write changes nothing.
+An unmapped read returns zero. Bits 1:0 of the address are ignored.
+
+While either domain is in reset, s_axi_awready, s_axi_wready and
+s_axi_arready are low. While the host domain is in reset, s_axi_bvalid and
+s_axi_rvalid are low too. A host access waiting for a memory when the core
+enters reset completes with SLVERR and read data zero. After a reset ends,
+the first access is accepted in the first cycle in which both domains are
+out of reset.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x0000
+     - ID
+     - RO
+     - 0x5246_0100 + TAPS
+     - block identity, bits 3:0 are TAPS
+   * - 0x0004
+     - CONTROL
+     - WO
+     - 0
+     - bit 0 SWAP: writing 1 requests a swap; reads return zero
+   * - 0x0008
+     - STATUS
+     - RO
+     -
+     - see below
+   * - 0x000C
+     - ERROR
+     - RW1C
+     - 0
+     - bit 0 LATE: a record was skipped as late (sticky, write 1 to clear)
+   * - 0x0010
+     - TIME_LOW
+     - RO
+     - 0
+     - timebase bits 31:0 of the current frame; the read also captures bits 47:32 into TIME_HIGH
+   * - 0x0014
+     - TIME_HIGH
+     - RO
+     - 0
+     - timebase bits 47:32 as captured by the last TIME_LOW read
+   * - 0x0100 + 4 (8p + k)
+     - COEF_p_k
+     - RW
+     - 0
+     - h[p][k], signed 12 bits in bits 11:0, read back sign-extended to 32 bits, for phase p = 0 to 3 and tap k = 0 to TAPS-1
+   * - 0x4000 to 0x43FC
+     - EVENT
+     - RW
+     -
+     - shadow half of u_event, word i at 0x4000 + 4i
+   * - 0x5000 to 0x53FC
+     - WEIGHT
+     - RW
+     -
+     - shadow half of u_weight, word i at 0x5000 + 4i
+   * - 0x8000 to 0x9FFC
+     - WAVE
+     - RW
+     -
+     - shadow waveform words, word w at 0x8000 + 4w (bank w mod 8, row w div 8)
+
+Any other address, including COEF_p_k for k of TAPS or more, is unmapped
+(DECERR). Register writes honour the byte strobes. A memory write with a
+byte strobe clear leaves that byte unchanged.
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - bits
+     - field
+     - function
+   * - 0
+     - ACTIVE_HALF
+     - the half that plays; the host sees the other
+   * - 1
+     - SWAP_PENDING
+     - a swap was requested and not yet taken
+   * - 2
+     - SHADOW_BUSY
+     - a channel still fetches from the shadow half
+   * - 3
+     - ENGINE_RUN
+     - the event engine is not idle
+   * - 4
+     - TIME_RUN
+     - the timebase runs
+   * - 5
+     - LATE
+     - copy of ERROR.LATE
+   * - 15:8
+     - GATES
+     - unblank[7:0]
+   * - 22:16
+     - RECORD
+     - index of the record the engine reads or has armed
+   * - 31:23
+     - reserved
+     - zero
+
+A memory write (EVENT, WEIGHT, WAVE) is refused with SLVERR while
+SWAP_PENDING or SHADOW_BUSY is set. Memory reads are never refused. A
+CONTROL, ERROR or COEF write is never refused. A coefficient write changes
+the samples computed after it. A sample computed in the cycle of the write
+may use either value.
+
+Sequencer port
+--------------
+
+seq_load and seq_start are sampled at rising edges of clk. Each is a
+restart as described in the specification (Frames and the timebase):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sampled at edge R
+     - timebase
+     - stream
+   * - seq_load
+     - loads seq_time, stopped
+     - restarts with slot 0 at R
+   * - seq_start
+     - runs; frame k from R has value L + k
+     - restarts with slot 0 at R
+   * - both
+     - loads seq_time and runs from it
+     - restarts with slot 0 at R
+
+After a restart sampled at R, m_axis_tvalid is low at edges R+1 to R+23
+and high from edge R+24 until the next restart or core reset. At a valid
+edge E, m_axis_tid is (E - R) mod 8. The sequencer inputs are ignored while
+the core domain is in reset.
+
+Sample stream, gates and marker
+-------------------------------
+
+For a record with start time t, fired at edge T = S + 8(t - L), the first
+sample of channel c is sampled at edge T + c + 24 with m_axis_tid = c. The
+channel's later samples follow every eight edges. unblank[c] is high at
+the edges T + c + 24 + i for i = 0 to 32 (2L + TAPS - 1) - 1, for a pulse
+of L words, and stays high without a break if another event starts on the
+channel in that time. acq_marker is high at the edges T + 24 to T + 31 of
+a record with the marker bit. m_axis_tdata and m_axis_tid are zero
+whenever m_axis_tvalid is low. m_axis_tvalid, m_axis_tdata, m_axis_tid,
+unblank and acq_marker are low while the core domain is in reset and from
+the moment rst_n falls.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write and read presented in the same cycle
+     - the write is served first; a read of the same address returns the new data
+   * - memory write while SWAP_PENDING or SHADOW_BUSY
+     - SLVERR, nothing written
+   * - memory write accepted, then CONTROL.SWAP
+     - the write completes; the swap arms when the write pipeline is empty
+   * - CONTROL.SWAP while a swap is pending
+     - no effect, OKAY
+   * - last record fires before a requested swap arms
+     - the engine goes idle and takes the swap when it arms
+   * - seq_load or seq_start while the stream runs
+     - restart: playback aborted, stream resumes 24 cycles later
+   * - seq_load and seq_start in the same cycle
+     - load and run from seq_time
+   * - two records with the same start time
+     - the first fires, the second is skipped as late
+   * - record armed after its start time has passed
+     - skipped as late at the next frame boundary, LATE set, last bit obeyed
+   * - event on a channel that still plays an earlier event
+     - the new event starts in the channel's slot of the frame after its fire, and the rest of the earlier pulse is dropped
+   * - record with a clear mask bit for a playing channel
+     - the channel and its gate are unchanged
+   * - events in consecutive frames on one channel
+     - each starts in its own frame, 24 cycles after its fire
+   * - several channels need one bank in one cycle
+     - the first fetch of a new event first, then round-robin; no sample is late
+   * - core reset alone
+     - playback stops, swap cancelled, active half and host registers kept; pending memory access ends with SLVERR
+   * - host reset alone
+     - host registers cleared, playback continues, active half kept
+   * - both resets together
+     - everything cleared, active half 0
+   * - first access after a reset
+     - accepted in the first cycle in which both domains are out of reset
+   * - core reset asserted during a memory write
+     - the write is done whole or not at all, and other SRAM words are unchanged

@@ -1,0 +1,384 @@
+helene-rfseq specification
+==========================
+
+helene-rfseq plays the RF envelopes of the eight transmit channels of a
+parallel-transmit MRI spectrometer chip. An event engine walks a table of
+records, and each record starts a pulse on a set of channels when the
+timebase reaches its start time. Each channel reads its compressed waveform
+from eight shared, address-interleaved banks, expands it to 16-bit I/Q,
+interpolates it four times and applies a complex shim weight. The block
+sends one complex sample per core cycle, channels interleaved, so each
+channel runs at 10 MS/s. It is one flat block in sky130hd at 80 MHz with
+ten 512x32 SRAM macros. Ports and registers are specified in the interface
+description (doc/interface.rst).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - port
+     - period
+     - relation
+   * - core_clk
+     - clk
+     - 12.5 ns
+     - eight times the 10 MHz system reference
+   * - host_clk
+     - host_clk
+     - 25.0 ns
+     - clk divided by 2 at the chip clock unit, rising with every other clk edge
+   * - core_clk, host_clk in mode shift
+     - clk, host_clk
+     - 50.0 ns
+     - scan shift
+
+host_clk is declared as a generated clock of core_clk on its own port, so
+paths between the two domains are timed as synchronous single-cycle paths
+and carry no synchronizer. The chip must deliver the two clock ports within
+0.25 ns of each other in either direction. The constraints add this skew to
+the setup and hold uncertainty of every path between core_clk and host_clk,
+and the integration notes repeat it as a requirement on the chip clock unit.
+
+rst_n (core) and host_rst_n (host) are active low and asynchronous at the
+pins. Each domain synchronizes both the assertion and the release of its
+reset through two flip-flops, so every internal reset edge follows a clock
+edge and is timed by recovery and removal checks. A domain enters reset at
+the second rising edge of its clock after its reset pin falls and leaves it
+at the second rising edge after the pin rises. Each reset must be held low
+for at least four cycles of its clock with the clock running. Only the
+output stage (stream, gates and marker) is cleared asynchronously, through
+a separate synchronizer whose output falls with rst_n, so the outputs are
+low as soon as rst_n falls.
+
+.. list-table:: Reset behaviour
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - core reset alone
+     - Stops the timebase and the stream, clears the event engine (idle),
+       the fetchers and the datapath, and cancels a pending swap. The SRAM
+       contents, the host registers and the active half are kept. The
+       AXI4-Lite port accepts no transfer, and an access that is waiting for
+       a memory completes with SLVERR.
+   * - host reset alone
+     - Clears the AXI4-Lite state and the host registers (coefficients and
+       the sticky error bit included). Playback, a pending swap and the
+       active half are kept.
+   * - both resets together
+     - As both of the above, and the active half returns to 0.
+
+The SRAM macros sample their inputs on the clock edge. Because the reset
+that clears the memory port's address and control registers is synchronous
+to core_clk, a write is either presented whole or not at all, and a reset
+never disturbs the stored contents.
+
+Modes are ``func`` and ``shift``. In ``shift`` scan_en and test_mode are 1
+by case analysis, in ``func`` both are 0. test_mode takes every reset
+synchronizer output from its raw pin, turns every clock gate on through its
+test enable, and holds every SRAM chip select inactive.
+
+Frames and the timebase
+-----------------------
+
+The datapath is time-multiplexed over the eight channels. A slot counter
+steps through slots 0 to 7, one per core cycle, and channel c is processed
+in slot c. Eight cycles form a frame, which is one sample period of 100 ns.
+
+A pulse on seq_load or seq_start (sampled high at a rising edge of clk) is
+a restart. The slot counter restarts at slot 0 at the sampling edge, so
+frames are aligned to the system sequencer and not to a reset. seq_load
+loads seq_time into the timebase and stops it. seq_start runs it. Call the
+edge that samples seq_start S. The frame boundaries are then the edges
+S + 8k, and the timebase value of frame k is L + k. L is seq_time if
+seq_load is sampled at S too, the held value if the timebase was stopped,
+and the value that follows the current frame's if it was running.
+
+A restart also aborts playback. Every channel drops its events, closes its
+gate and clears its decompressor and filter state, and the samples in
+flight are discarded. m_axis_tvalid is low from the edge after the restart
+until the pipeline has refilled, and the stream resumes with channel 0 at
+the 24th edge after the restart. The event engine keeps its armed record
+and the timebase its value. A restart is the system sequencer's way of
+re-aligning the block, not part of normal playback.
+
+Memories
+--------
+
+Ten sky130_sram_2kbyte_1rw1r_32x512_8 macros hold the tables. Port 0
+(read and write) serves the host, port 1 (read only) serves playback, and
+both are clocked by clk. Each macro has two halves of 256 words. One half
+is active and plays. The other is the shadow, and the host reads and
+writes only the shadow. The macro address is the half followed by an 8-bit
+row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - contents per half
+     - macro row
+   * - u_bank0 to u_bank7
+     - waveform words 0 to 2047, word w in bank w mod 8
+     - w div 8
+   * - u_event
+     - records 0 to 111 in words 0 to 223, pulse descriptors 0 to 31 in words 224 to 255
+     - word
+   * - u_weight
+     - 32 weight sets of eight channels, set p channel c in word 8p + c
+     - word
+
+Record r occupies words 2r and 2r+1.
+
+.. list-table:: Record format
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 2r
+     - 31:0
+     - start time, bits 31:0 (sample periods)
+   * - 2r+1
+     - 15:0
+     - start time, bits 47:32
+   * - 2r+1
+     - 20:16
+     - pulse index p
+   * - 2r+1
+     - 28:21
+     - channel mask
+   * - 2r+1
+     - 29
+     - acquisition marker
+   * - 2r+1
+     - 30
+     - last record
+   * - 2r+1
+     - 31
+     - reserved, ignored
+
+.. list-table:: Pulse descriptor p (word 224 + p)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 10:0
+     - first waveform word
+   * - 21:11
+     - length in words minus one (1 to 2048 words)
+   * - 31:22
+     - reserved, ignored
+
+Waveform addresses wrap from word 2047 to word 0 of the same half. A weight
+word holds the in-phase weight in bits 15:0 and the quadrature weight in
+bits 31:16, both signed Q1.15.
+
+The descriptor table exists because a record with its waveform address and
+length would need 48 + 11 + 11 + 5 + 8 + 1 + 1 = 85 bits, more than two
+words.
+
+Event engine
+------------
+
+The engine is idle after reset. It reads records from the active half of
+u_event in order and keeps one record armed, with its descriptor. Record
+r+1 is armed at most eight cycles after record r fired or was skipped,
+and record 0 at most eight cycles after the engine leaves idle.
+
+At each frame boundary while the timebase runs, the armed record fires if
+its start time equals the frame's timebase value. It is skipped if its
+start time is lower. A skipped record plays no RF and no marker, sets the
+sticky LATE error bit, and still obeys its last-record bit. Two records
+with the same start time therefore give one fire and one late skip, and a
+seq_load that jumps past start times skips those records. Nothing fires or
+is skipped while the timebase is stopped.
+
+When a record fires, the engine reads weight set p of the active half for
+the eight channels in the following eight cycles and hands the event to
+the fetchers. Only one record fires in a frame, and records may fire in
+consecutive frames.
+
+A record with the last-record bit, and record 111 whatever its bit, ends
+the table. After it fires or is skipped, the engine takes a pending swap
+and continues with record 0 of the new active half, or else goes idle.
+
+Swaps
+~~~~~
+
+The host requests a swap by writing 1 to CONTROL.SWAP. From the request,
+host writes to the shadow half are refused with SLVERR. The swap becomes
+armed in the engine once the memory port's write pipeline is empty, which
+is a few cycles after the request. While the engine is idle, an armed swap
+is taken at once. While the engine runs, it is taken at the end of the
+table, so a table always plays to its end and the next one follows with no
+gap. A last record that ends the table before the swap is armed leaves the
+engine idle, and the swap is then taken at once when it arms. Taking a swap
+flips the active half, and the engine arms record 0 of the new active half.
+
+Each channel keeps reading the half of the event that it plays. After a
+swap the channels of the old table's last record still read the old
+half, which is now the shadow, so writes to the shadow half are refused
+until every channel has fetched the last word it plays from that half.
+STATUS.SWAP_PENDING and STATUS.SHADOW_BUSY show both conditions.
+
+A swap request while one is pending has no effect. A core reset cancels a
+pending swap. The active half is cleared only when both domains are in
+reset together, so a reset of either domain alone never changes which half
+the host writes.
+
+Channel fetchers and bank crossbar
+----------------------------------
+
+Each channel has a fetcher with a queue of two fired events. An event is
+entered in the queue of every channel whose mask bit is set, with its half,
+first word, length, weight and first waveform word. A channel starts an
+event in its own slot of the frame after the fire frame. At that slot it
+drops the words of its previous event, clears its decompressor state and
+restarts its sample phase. A clear mask bit changes nothing on its channel.
+Because fires are at least one frame apart, two queue entries are enough.
+
+Every channel of an event reads the same first word, so the first fetch is
+one combined read whose data goes to all those channels. The first fetch
+of an event has priority at its bank. Every later word is requested by its
+channel as soon as its prefetch buffer (two words) has room, and each bank
+serves those requests round-robin. A channel consumes one word every 64
+cycles, and a request waits at most 16 cycles, so contention can delay a
+fetch but never a sample.
+
+A read presents its address to the macro at a clock edge, and the macro
+drives dout1 after the falling edge. The bank output register captures it
+at the next rising edge, half a cycle later. The 8x8 crossbar of 32 bits
+then has a full cycle to each channel's word register.
+
+Datapath
+--------
+
+Decompressor
+~~~~~~~~~~~~
+
+Each waveform word holds two complex samples as signed 7-bit differences
+under a shared shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - shift s (0 to 15)
+   * - 27:21
+     - I difference of sample 0
+   * - 20:14
+     - Q difference of sample 0
+   * - 13:7
+     - I difference of sample 1
+   * - 6:0
+     - Q difference of sample 1
+
+Sample k of a pulse is x[k] = sat16(x[k-1] + d[k] * 2^s) for I and Q
+separately, with x[-1] = 0 at the start of every event. sat16 limits to
+-32768 to 32767. Sample 0 of a word precedes sample 1. After the last word
+of a pulse the channel's input is zero.
+
+Polyphase interpolator
+~~~~~~~~~~~~~~~~~~~~~~
+
+The interpolator raises the rate four times. Input sample m of a channel is
+taken in the frame 4m after the event's start frame and held for four
+frames. In those frames phases p = 0, 1, 2, 3 produce the outputs
+
+  y[4m + p] = sat16((sum over k of h[p][k] * x[m-k] + 2^10) >> 11)
+
+for k = 0 to TAPS-1, separately for I and Q. The coefficients h[p][k] are
+signed 12-bit Q11 values in host registers, so the product is 28 bits and
+the sum is exact before rounding. The shift is arithmetic, so the rounding
+is half up. The filter history x[m-1] to x[m-TAPS+1] is not cleared when a
+new event starts, so the tail of a previous pulse on the channel adds to
+the head of the next. A channel with no event filters zeros.
+
+Complex multiplier
+~~~~~~~~~~~~~~~~~~
+
+The multiplier follows the four-multiplier form of the twiddle-factor
+multiplier in "FFT algorithm realization features on FPGA" (section on the
+realization of the FFT-2^2 algorithm on FPGA, the twiddle-factor
+multiplier): four products, one subtractor and one adder, with rounding
+before the final scaling. With the interpolator output a = aI + j aQ and
+the event's weight w = wI + j wQ for the channel,
+
+  zI = sat16((aI*wI - aQ*wQ + 2^14) >> 15)
+
+  zQ = sat16((aI*wQ + aQ*wI + 2^14) >> 15)
+
+The products are 32 bits and the sums 33 bits, all two's complement.
+The weight used for a sample is that of the event that the channel played
+when the sample's input phase began, so a new weight applies exactly from
+the new event's first output sample.
+
+Output stage
+~~~~~~~~~~~~
+
+m_axis_tdata carries {zQ, zI} and m_axis_tid the channel. The stream
+carries one sample per cycle in slot order while the stream runs, and zero
+for a channel that is silent.
+
+unblank[c] opens with channel c's first sample of an event and stays open
+for 4 * (2L + TAPS - 1) frames, which covers the pulse of L words and the
+filter's tail. A new event on the channel keeps the gate open and restarts
+that count. acq_marker is high for one frame starting with the position of
+channel 0's first sample of the record, whether or not any mask bit is set.
+
+Latency
+-------
+
+Latency is counted at the ports. For a record with start time t the fire
+edge is T = S + 8(t - L). The first sample of channel c is sampled on
+m_axis at edge T + c + 24, and unblank[c] is sampled high from the same
+edge. The latency is therefore exactly 24 cycles on every channel and for
+every event, with no bank contention allowed to change it.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - sequencer port register and timebase start
+     - 2
+   * - fire registered, fetch request to the bank's address register
+     - 2
+   * - SRAM read to the bank output register (half a cycle)
+     - 1
+   * - crossbar to the fetcher's word register
+     - 1
+   * - wait for the channel's slot in the next frame
+     - 4
+   * - decompressor
+     - 1
+   * - interpolator (multiply 2, add tree 2, round and saturate 1)
+     - 5
+   * - complex multiplier (multiply 2, add 1, round and saturate 1)
+     - 4
+   * - output register
+     - 1
+   * - margin for placement of the long wires
+     - 3
+   * - total
+     - 24
+
+Sizing
+------
+
+TAPS (taps per polyphase branch) is the sizing parameter, from 3 to 6 at
+unchanged throughput. It is set from the first synthesis count to come
+nearest the planned 37,000 cells, and every tap is a filter tap. The cell
+counts for each TAPS tried are recorded with the run records.
+
+The coefficients reset to zero, so an unprogrammed block sends silence.
+The recommended coefficient set for the chosen TAPS is derived by the
+model's coefficient generator: a windowed-sinc low-pass prototype of 4 x
+TAPS taps with its cut-off at the input Nyquist frequency, split into the
+four phases and scaled so that every phase sums to 2048 (unit gain).
