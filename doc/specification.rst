@@ -382,3 +382,113 @@ The recommended coefficient set for the chosen TAPS is derived by the
 model's coefficient generator: a windowed-sinc low-pass prototype of 4 x
 TAPS taps with its cut-off at the input Nyquist frequency, split into the
 four phases and scaled so that every phase sums to 2048 (unit gain).
+
+Timing constraints
+------------------
+
+Both modes are constrained at every corner with 5% on-chip variation
+(early 0.95, late 1.05 on cells and nets) and 10% on the SRAM macros,
+whose Liberty view is typical only. Every clock has 0.4 ns of setup and
+0.04 ns of hold uncertainty. Paths between core_clk and host_clk carry
+another 0.25 ns of each, for the skew allowed between the two clock ports.
+The core-net transition limit is 1.5 ns.
+
+.. list-table:: Port budgets inside the block
+   :header-rows: 1
+
+   * - ports
+     - clock period
+     - outside
+     - left inside, less 0.4 ns uncertainty
+   * - seq_load, seq_time, seq_start
+     - 12.5 ns
+     - 6.25 ns
+     - 5.85 ns to the first register
+   * - m_axis_tvalid, m_axis_tdata, m_axis_tid
+     - 12.5 ns
+     - 5.0 ns
+     - 7.1 ns from the last register
+   * - unblank, acq_marker
+     - 12.5 ns
+     - 6.5 ns
+     - 5.6 ns from the last register
+   * - s_axi_*
+     - 25.0 ns
+     - 11 ns
+     - 13.6 ns both ways
+
+Each port is registered right behind the pin, so the budgets leave the
+block's own wiring across the die (up to 3 mm, about 1.5 ns with
+buffers) well inside them. Budgets count from the mean clock arrival at
+the registers, so the port registers are held to the skew limits of the
+sign-off at the port.
+
+The SRAM read has half a cycle. The macro samples addr1 at the rising edge
+and drives dout1 after the falling edge, so the bank output register in
+the wrapper sees 6.25 ns less the macro's read delay after the falling
+edge. The wrapper register is placed at the macro's dout1 pins and shares
+its clock leaf, so this path carries no wire and no skew worth counting.
+
+rst_n and host_rst_n are asynchronous inputs that reach only their reset
+synchronizers. They are bounded by a maximum delay of one core period and
+have no hold check.
+
+Floorplan
+---------
+
+The block is one flat level, rfseq, so flat timing across a hierarchy does
+not apply. The core is four macros wide with five gaps of 60 um, so it is
+4 x 683.1 + 5 x 60 = 3,032.4 um wide. Its height follows from 48%
+utilization (cells, taps and macros over the core) at the measured cell
+area, as recorded at RTL freeze. The ten macros take 10 x 683.1 x 416.54 =
+2.845 mm2, so with about 0.5 mm2 of cells and taps the core is about
+7.0 mm2 and 2.3 mm high, and the outline stays far below 2:1.
+
+.. code-block:: text
+
+   +----------------------------------------------------------------+
+   |  north channel: host write pipeline to port 0 of the north row |
+   |   [bank4 MX]     [bank5 MX]     [bank6 MX]     [bank7 MX]       |
+   W  host    [event R0]   engine, fetchers, crossbar,   [weight R0] E
+   |  seq                  interpolator, multiplier      output     |
+   |   [bank0 R0]     [bank1 R0]     [bank2 R0]     [bank3 R0]       |
+   |  south channel: host write pipeline to port 0 of the south row |
+   +----------------------------------------------------------------+
+
+The south row is R0 and the north row MX, so each bank's dout1 and clk1
+(the macro's top edge) face the central band and din0, dout0 and wmask0
+face an outer channel. Macros are never rotated. The event table sits at
+the band's west end beside the engine, with the host and sequencer logic
+between it and the west pins. The weight memory sits at the east end
+beside the complex multiplier, with the output stage between it and the
+east pins. The port 1 address pins addr1[6:2] and csb1 are on each macro's
+right edge and addr1[8:7] on its bottom edge, so tracks are reserved in
+every east gap for the address wires (320 to 420 um down the gap).
+
+Host, sequencer, clock, reset and scan input pins are on the west edge
+(178 pins). The stream, gates, marker and scan outputs are on the east
+edge (53 pins). Both edges are over 2 mm long, so the pins fit at a
+comfortable pitch on met2 and met3.
+
+Signals use met1 to met5. The grid has met1 rails, met4 straps over the
+standard-cell areas and met5 straps over the whole core, which drop onto
+the macros' met4 supply rings. The block's supply pins are the met5
+straps at the north and south edges, and the static drop is computed with
+the supply fed there. Each macro is counted at 5 mW.
+
+Clock tree and scan
+-------------------
+
+One core tree runs from clk on the west edge along the band. Each
+macro's clock pins and its wrapper's output registers hang on one leaf,
+so skew does not eat into the half-cycle read. The host tree is small and
+is padded to the core tree's mean latency at the registers where the two
+domains meet. Clock gates (sky130_fd_sc_hd__sdlclkp behind a wrapper) gate
+each channel's state in its slot, the coefficient registers and the
+register bank.
+
+Flip-flops are swapped to scan flip-flops after the floorplan and stitched
+by location after global placement into eight chains (scan_in[7:0],
+scan_out[7:0]) of about equal length. Host-domain flip-flops are on chains
+of their own, and no chain ends on a synchronizer's first stage. Shift
+runs at 20 MHz on both clock ports.

@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and
+again later from the plan and the requirements alone. Each row below is a
+fault that the review showed with a concrete case, the fix taken into the
+specification, and the testbench run (``+test=NAME``) or flow run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - R1
+     - A swap taken only at the next fire can never start playback. After
+       reset the active half holds power-up contents, so record 0 either
+       waits for a random start time or fires a random mask. A request
+       before the last record drops the rest of the table, and one after
+       it waits for a fire that never comes.
+     - high
+     - The engine is idle after reset and after a last record with no swap
+       pending. A swap is taken at once while idle, else at the end of the
+       table, and the engine goes on at record 0 of the new half.
+     - first_start, swap_chain
+   * - R2
+     - Latency counted from a free-running slot counter varies by up to
+       seven cycles with the phase of seq_start and changes after every
+       core reset.
+     - high
+     - seq_load and seq_start restart the slot counter at slot 0. Latency
+       is defined at the ports from the seq_start-aligned frame boundary
+       and fixed at 24 cycles.
+     - offsets (seq_start at all eight offsets), latency_cycles on every
+       run, goals on its maximum and spread
+   * - R3
+     - A core reset alone cleared the active-half bit, so a half-written
+       table became active and the host's next writes went into the table
+       just played, with no error.
+     - high
+     - The active half is cleared only when both domains are in reset. A
+       core reset alone cancels a pending swap and leaves the engine idle.
+     - core_reset, host_reset
+   * - R4
+     - Rows of five macros fix the core at 3,775.5 um wide. At 48%
+       utilization the die then exceeds 2:1 unless cells average about
+       15.7 um2.
+     - high
+     - Two rows of four banks with the event table and weight memory in the
+       band between them, about 3.03 mm wide.
+     - the floorplan check in CI (outline and aspect) and the utilization
+       at RTL freeze
+   * - R5
+     - The interpolator rounded without saturating. A full-scale step
+       through a branch of [-205, 1229, 1229, -205] gives 36,047, which
+       wraps to -29,489.
+     - medium
+     - The interpolator rounds and saturates to 16 bits.
+     - saturation, the model's unit tests
+   * - R6
+     - A host write to the shadow half while a swap is pending can reach
+       port 0 of the event table in the cycle in which port 1 reads the
+       same row after the swap, which the macro does not define.
+     - medium
+     - Shadow writes are refused with SLVERR from the swap request until
+       the swap is taken, and the swap waits for an empty write pipeline.
+     - swap_chain
+   * - R7
+     - TAPS cannot bring the estimate of 30,200 cells to 37,000 within 3 to
+       6, and steering TAPS by cell count sets the filter length by area.
+     - medium
+     - None. TAPS is the requirements' sizing parameter, each tap is a real
+       filter tap, and the planned size is corrected if the count is still
+       off at the end of the range.
+     - cell counts for each TAPS in the run records
+   * - R8
+     - A flat CI run through global placement may overrun 20 minutes.
+     - medium
+     - None to the level plan. CI's time is measured on the full design.
+     - CI time in the README
+   * - R9
+     - Not every port 1 pin faces the band. addr1[8:7] are on the bottom
+       edge and addr1[6:2] and csb1 on the right edge, so the address runs
+       320 to 420 um down each macro's east gap.
+     - low
+     - The floorplan reserves tracks in each east gap for the port 1
+       address.
+     - global-route congestion map of the gaps
+   * - S1
+     - Event A at T = 0 and B at T = 8 on all channels. B's first word
+       arrives after channels 0 to 3 have used A's but before channels 4 to
+       7 have. Replacing A on arrival plays B early on channels 4 to 7, and
+       queueing B behind A's words plays it late.
+     - high
+     - Each fetcher keeps a two-entry queue of fired events. A channel
+       switches, and drops the old event's words, only in its own slot of
+       the frame after the new event's fire.
+     - overlap
+   * - S2
+     - The host writes the last shadow word, then requests a swap, and the
+       last record fires while the word is still in the write pipeline.
+       The swap cannot be taken then, the engine is not idle either, and
+       it hangs with every write refused.
+     - high
+     - Writes are refused from the request, and the swap arms only once the
+       write pipeline is empty. A last record that fires before then leaves
+       the engine idle, and the armed swap is then taken at once.
+     - swap_chain
+   * - S3
+     - rst_n alone falls just before a clock edge while the host loads a
+       shadow half. Flops that drive the SRAM clear inside its setup
+       window, and the macro can write a wrong word. host_rst_n alone
+       clears host flops that feed core registers without synchronizers.
+     - high
+     - Both internal resets are asserted and released synchronously to
+       their clocks, so every reset edge is timed. Only the output stage is
+       cleared asynchronously.
+     - core_reset, host_reset, recovery and removal checks in sign-off
+   * - S4
+     - clk and host_clk arrive on separate ports. A core-to-host path
+       repaired to zero hold slack fails if host_clk arrives 0.3 ns late,
+       and block sign-off cannot see it.
+     - medium
+     - The ports may differ by at most 0.25 ns in either direction. The
+       constraints add that to the setup and hold uncertainty between
+       core_clk and host_clk, and the integration notes require it of the
+       chip.
+     - timing sign-off in mode func at every corner
+   * - S5
+     - A record whose start time has already passed waits 326 days for the
+       counter to wrap under an equality compare, and plays at once at the
+       wrong time under a greater-or-equal compare.
+     - medium
+     - A record whose start time is below the timebase at a frame boundary
+       is skipped without RF or marker, sets the sticky LATE bit and still
+       obeys its last-record bit. A duplicate start time is late.
+     - late
+   * - S6
+     - A record that fires while other channels play leaves the gates
+       undefined: its mask could blank channels in mid-pulse, and nothing
+       said when a gate closes.
+     - medium
+     - A set mask bit starts its channel and opens its gate, a clear bit
+       changes nothing. A gate closes after the channel's last filter-tail
+       sample, and the marker lasts one frame.
+     - overlap

@@ -1,0 +1,69 @@
+Integration notes
+=================
+
+rfseq is delivered as a hard block with its own power grid on met4 and
+met5. This page lists what the chip must provide and what it receives.
+
+Clocks and resets
+-----------------
+
+The chip clock unit drives clk at 80 MHz and host_clk at 40 MHz, divided
+from the same source so that every host_clk rising edge coincides with a
+clk rising edge. The two clock ports must arrive within 0.25 ns of each
+other in either direction at every corner. The block's constraints
+already take that skew as extra uncertainty on every path between the two
+domains, and a larger skew is not covered by its sign-off.
+
+rst_n and host_rst_n may be asserted and released asynchronously. Each
+must be held low for at least four cycles of its clock with the clock
+running. At power-up both must be asserted together, because only a
+reset of both domains returns the active half to 0.
+
+Supplies
+--------
+
+The supply pins are the met5 straps (vccd1 and vssd1) that end at the
+block's north and south edges. The chip grid must connect to them there.
+The block's own static drop, from those pins to the farthest cell, is held
+within its share of the chip's 3% budget per rail, and the chip grid above
+must keep its drop down to the block's pins within the rest. The
+figures are in the sign-off record.
+
+Pins and neighbours
+-------------------
+
+Host, sequencer, clock, reset and scan inputs are on the west edge. The
+sample stream, gates, marker and scan outputs are on the east edge, where
+the digital upconverter abuts the block. The stream outputs are timed for
+10 fF of load and 5.0 ns outside the block, the gates and marker for
+20 fF and 6.5 ns, the sequencer inputs for 6.25 ns, and the AXI4-Lite
+port for 11 ns each way against host_clk. Inputs are timed with a
+sky130_fd_sc_hd__buf_2 driver, so a chip driver must be at least that
+strong.
+
+Scan
+----
+
+In scan shift, scan_en and test_mode are high and both clock ports run at
+20 MHz. Chains 0 to 6 hold core_clk flip-flops and chain 7 host_clk
+flip-flops. test_mode bypasses the reset synchronizers, turns every clock
+gate on and keeps every SRAM deselected. In functional use scan_en and
+test_mode must be tied low.
+
+Programming sequence
+--------------------
+
+After both resets the engine is idle and half 0 is active, so the host
+writes the shadow half 1. A normal start is: write the coefficients, write
+the waveform, event and weight tables, write CONTROL.SWAP (taken at once
+while idle), then let the system sequencer pulse seq_load with the start
+time and seq_start. The next table is written into the new shadow half
+once STATUS.SWAP_PENDING and STATUS.SHADOW_BUSY are both clear, and
+requested with CONTROL.SWAP before the current table's last record fires.
+
+Hand-off views
+--------------
+
+``make`` builds the routed database, the GDS, the LEF abstract, Liberty
+views for each corner, the netlist, the SPEF for each corner and the SDC
+for each mode.
