@@ -183,9 +183,9 @@ An unmapped read returns zero. Bits 1:0 of the address are ignored.
 While either domain is in reset, s_axi_awready, s_axi_wready and
 s_axi_arready are low. While the host domain is in reset, s_axi_bvalid and
 s_axi_rvalid are low too. A host access waiting for a memory when the core
-enters reset completes with SLVERR and read data zero. After a reset ends,
-the first access is accepted in the first cycle in which both domains are
-out of reset.
+enters reset completes with SLVERR and read data zero. An access presented
+in the first cycle after a reset ends, and held as the protocol requires,
+is accepted within four host cycles after both domains are out of reset.
 
 Register map
 ------------
@@ -250,7 +250,8 @@ Register map
      - shadow waveform words, word w at 0x8000 + 4w (bank w mod 8, row w div 8)
 
 Any other address, including COEF_p_k for k of TAPS or more, is unmapped
-(DECERR). Register writes honour the byte strobes. A memory write with a
+(DECERR). A write to ID, STATUS, TIME_LOW or TIME_HIGH is answered OKAY and
+changes nothing. Register writes honour the byte strobes. A memory write with a
 byte strobe clear leaves that byte unchanged.
 
 .. list-table:: STATUS
@@ -375,6 +376,6 @@ Requests that meet
    * - both resets together
      - everything cleared, active half 0
    * - first access after a reset
-     - accepted in the first cycle in which both domains are out of reset
+     - accepted within four host cycles after both domains are out of reset
    * - core reset asserted during a memory write
      - the write is done whole or not at all, and other SRAM words are unchanged

@@ -197,9 +197,9 @@ with the same start time therefore give one fire and one late skip, and a
 seq_load that jumps past start times skips those records. Nothing fires or
 is skipped while the timebase is stopped.
 
-When a record fires, the engine reads weight set p of the active half for
-the eight channels in the following eight cycles and hands the event to
-the fetchers. Only one record fires in a frame, and records may fire in
+When a record fires, the engine hands the event to the fetchers and reads
+weight set p from the same half as the record, each channel's weight
+before that channel starts the event. Only one record fires in a frame, and records may fire in
 consecutive frames.
 
 A record with the last-record bit, and record 111 whatever its bit, ends
@@ -358,7 +358,7 @@ every event, with no bank contention allowed to change it.
      - 4
    * - decompressor
      - 1
-   * - interpolator (multiply 2, add tree 2, round and saturate 1)
+   * - interpolator (operand select 1, multiply 2, add tree 1, round and saturate 1)
      - 5
    * - complex multiplier (multiply 2, add 1, round and saturate 1)
      - 4
