@@ -1,5 +1,5 @@
 module rfseq #(
-  parameter int TAPS = 4
+  parameter int TAPS = 6
 ) (
   input  logic        clk,
   input  logic        host_clk,

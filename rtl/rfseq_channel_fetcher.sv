@@ -1,5 +1,5 @@
 module rfseq_channel_fetcher #(
-  parameter int TAPS = 4,
+  parameter int TAPS = 6,
   parameter int CHANNEL = 0
 ) (
   input  logic        clk,

@@ -1,5 +1,5 @@
 module rfseq_host_interface #(
-  parameter int TAPS = 4
+  parameter int TAPS = 6
 ) (
   input  logic host_clk,
   input  logic host_rst_n,

@@ -1,5 +1,5 @@
 module rfseq_interpolator #(
-  parameter int TAPS = 4
+  parameter int TAPS = 6
 ) (
   input  logic clk,
   input  logic rst_n,
