@@ -64,7 +64,8 @@
       "+test=overlap",
       "+test=contention",
       "+test=axi",
-      "+test=late"
+      "+test=late",
+      "+test=memory"
     ]
   },
   "spec": "doc/specification.rst",

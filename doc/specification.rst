@@ -48,7 +48,10 @@ reset through two flip-flops, so every internal reset edge follows a clock
 edge and is timed by recovery and removal checks. A domain enters reset at
 the second rising edge of its clock after its reset pin falls and leaves it
 at the second rising edge after the pin rises. Each reset must be held low
-for at least four cycles of its clock with the clock running. Only the
+for at least four cycles of its clock with the clock running. An input
+sampled at the edge at which the domain leaves reset is still ignored, so
+the first sequencer pulse obeyed after rst_n rises is the one sampled at
+the third edge. Only the
 output stage (stream, gates and marker) is cleared asynchronously, through
 a separate synchronizer whose output falls with rst_n, so the outputs are
 low as soon as rst_n falls.
@@ -95,7 +98,7 @@ loads seq_time into the timebase and stops it. seq_start runs it. Call the
 edge that samples seq_start S. The frame boundaries are then the edges
 S + 8k, and the timebase value of frame k is L + k. L is seq_time if
 seq_load is sampled at S too, the held value if the timebase was stopped,
-and the value that follows the current frame's if it was running.
+and one more than its value in the cycle before S if it was running.
 
 A restart also aborts playback. Every channel drops its events, closes its
 gate and clears its decompressor and filter state, and the samples in

@@ -53,6 +53,7 @@ class Run:
         self.written = {}
         self.msps = None
         self.clears = []
+        self.core_resets = []
         self.coefs = [[0] * taps for _ in range(4)]
 
     # host script
@@ -214,9 +215,22 @@ class Run:
         self.steps.append(("restart", edge, load, start, value))
         return edge
 
+    def ignored_restart(self, edge, load=False, start=False, value=0):
+        """A sequencer pulse that the core domain must ignore, so the model never sees it.
+
+        The domain enters reset at the second edge after rst_n falls and leaves
+        it at the second edge after rst_n rises. Only the edges strictly
+        between those two are certain to be in reset.
+        """
+        if not any(fall + 2 <= edge <= rise for fall, rise in self.core_resets):
+            raise AmbiguityError(f"{self.name}: sequencer pulse at edge {edge} is not inside a core reset")
+        op = (1 if load else 0) | (2 if start else 0)
+        self.core.append((op, edge, value, 0))
+
     def core_reset(self, fall, rise, fall_ps=1000, rise_ps=1000):
         self.core.append((4, fall, fall_ps, 0))
         self.core.append((5, rise, rise_ps, 0))
+        self.core_resets.append((fall, rise))
         self.steps.append(("core_reset", fall, rise))
 
     def host_reset(self, fall, rise, fall_ps=3000, rise_ps=3000):
@@ -595,15 +609,27 @@ def offsets(run):
     start_table(run, records, pulses, sets)
     run.load_table(records, pulses, sets)
     fall = run.after(40)
-    for offset in range(8):
-        run.core_reset(fall, fall + 6 + offset % 2, fall_ps=2000)
-        leave = fall + 7 + offset % 2
+    for offset in range(10):
+        rise = fall + 6 + offset % 2
+        run.core_reset(fall, rise, fall_ps=2000)
+        leave = rise + 1
+
+        # pulses in reset, the last one at the first edge after rst_n rises
+        run.ignored_restart(fall + 2, start=True)
+        run.ignored_restart(rise, load=offset % 3 != 1, start=offset % 3 != 2, value=0x0BAD_0000_0000 + offset)
+
         run.wait(fall + 2)
         run.swap(earliest=leave + 1, first=True)
         run.swap_taken()
-        base = 0x10 - 2
-        records_time = base + 2
-        start = run.restart(leave + 120 + offset, load=True, start=True, value=base)
+        records_time = 0x10
+
+        # the last two restart at the first edge after the domain has left reset
+        if offset < 8:
+            base = records_time - 2
+            start = run.restart(leave + 120 + offset, load=True, start=True, value=base)
+        else:
+            base = 0
+            start = run.restart(leave + 1, load=True, start=True, value=base)
         run.wait(gate_end(run, start, base, records_time, 2))
         run.status_now(0, STATUS_PENDING)
         fall = run.cursor + 8 - (run.cursor - start) % 8 + 3
@@ -998,9 +1024,60 @@ def late(run):
     return gate_end(run, again, count_base, first + 130, 4) + 64
 
 
+def row_words(rows):
+    """Host (kind, index) of every word in the given macro rows, eight banks wide for the waveforms."""
+    for kind in ("wave", "event", "weight"):
+        for row in rows:
+            if kind == "wave":
+                yield from ((kind, 8 * row + bank) for bank in range(8))
+            else:
+                yield kind, row
+
+
+def memory(run):
+    power_up(run, coefficients.recommended(run.taps))
+
+    # every word of half 1, random but for record 0 and its descriptor
+    low, high = record_words(0x40, 0, 0x81, True, True)
+    fixed = {("event", 0): low, ("event", 1): high, ("event", DESCRIPTOR_BASE): descriptor_word(0, 2)}
+    ones, zeros = {}, {}
+    for key in row_words(range(256)):
+        value = fixed.get(key, run.rng.getrandbits(32))
+        run.store(*key, value)
+        macro = key[1] % 8 if key[0] == "wave" else key[0]
+        ones[macro] = ones.get(macro, 0) | value
+        zeros[macro] = zeros.get(macro, 0) | ~value & 0xFFFFFFFF
+    assert set(ones.values()) == set(zeros.values()) == {0xFFFFFFFF}, "a data bit is never 1 or never 0"
+    for key in row_words(range(256)):
+        run.check(*key)
+    run.swap()
+    run.poll(STATUS, STATUS_ACTIVE | STATUS_ENGINE, STATUS_ACTIVE | STATUS_ENGINE)
+    run.swap_taken()
+
+    # walking rows of half 0, whose record 0 never fires
+    rows = sorted({0, 255} | {1 << n for n in range(8)} | {255 - (1 << n) for n in range(8)})
+    fixed = dict(zip((("event", 0), ("event", 1)), record_words((1 << 48) - 1, 0, 0, False, True)))
+    for key in row_words(rows):
+        run.store(*key, fixed.get(key, run.rng.getrandbits(32)))
+    for key in row_words(rows):
+        run.check(*key)
+
+    # record 0 of half 1 ends its table and takes the swap, so the rows of half 1 can be read again
+    run.swap()
+    run.status_now(STATUS_PENDING, STATUS_PENDING)
+    base = 0x30
+    start = start_timebase(run, base)
+    run.wait(frame(start, base, 0x40) + 8)
+    run.poll(STATUS, 0, STATUS_ACTIVE | STATUS_PENDING)
+    run.swap_taken()
+    for key in row_words(rows):
+        run.check(*key)
+    return max(run.cursor, gate_end(run, start, base, 0x40, 2)) + 64
+
+
 RUNS = {"workload": workload, "first_start": first_start, "swap_chain": swap_chain, "offsets": offsets,
         "core_reset": core_reset, "host_reset": host_reset, "saturation": saturation, "overlap": overlap,
-        "contention": contention, "axi": axi, "late": late}
+        "contention": contention, "axi": axi, "late": late, "memory": memory}
 
 
 def main():
