@@ -1,0 +1,65 @@
+LAYOUT_EXE := /usr/local/bin/laypnr
+ORFS_TOOLS := OPENROAD_EXE=$(LAYOUT_EXE)
+LAYOUT_RUN := $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
+
+# synthesis: netlist, stages for the equivalence checker, reports
+# $(1) output folder, $(2) parameter overrides
+define synthesize
+	rm -rf $(1) && mkdir -p $(1)/stages $(1)/reports
+	NUM_CORES=$(NUM_CORES) \
+	SYNTH_TOP='$(DESIGN_TOP)' SYNTH_FILES='$(RTL_FILES)' SYNTH_INCLUDE='$(RTL_INCLUDE)' SYNTH_DEFINES='$(RTL_DEFINES)' \
+	SYNTH_PARAMETERS='$(2)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(LEF_FILES)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_SDC='$(FLOW_SDC)' SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_STAGES=$(1)/stages SYNTH_NETLIST=$(1)/$(DESIGN_TOP).v SYNTH_REPORTS=$(1)/reports \
+	gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@# an SDC line that synthesis could not run is only a warning there
+	@! grep -H 'SDC-002' $(1)/synth.log
+	grep -h 'FLOW-040' $(1)/synth.log
+endef
+
+# laypnr reads the placed database and writes its netlist without taps and fillers
+# $(1) database, $(2) netlist
+define write_layout_netlist
+	echo 'read_db $(1); write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*} $(2)' > $(2).tcl
+	$(LAYOUT_RUN) $(2).tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+# equivalence of a netlist with the RTL: gatesyn writes the reference, eqcheck proves it. eqcheck refuses
+# inputs in its working folder and paths through links, so it runs in the real folder with inputs one below.
+# Scan is compared in functional mode, without the scan outputs that the RTL ties low.
+# $(1) work folder, $(2) netlist, $(3) synthesis stages
+define equivalence_check
+	rm -rf $(1) && mkdir -p $(1)/in/lib
+	cp $(SYNTH_LIBS) $(1)/in/lib/
+	cp -r $(3) $(1)/in/stages
+	gatesyn ref --top $(DESIGN_TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
+		$(foreach dir,$(RTL_INCLUDE),-I $(dir)) $(foreach define,$(RTL_DEFINES),-D $(define)) \
+		--findings $(1)/in/ref.found -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		text = re.sub(r"\bscan_out\s*,\s*|,\s*scan_out\s*(?=\))", "", text, count=1); \
+		text = re.sub(r"\boutput(\s*\[\d+:0\])?\s*scan_out\s*;", r"wire\1 scan_out;", text, count=1); \
+		open(sys.argv[2], "w").write(text)' $(2) $(1)/in/net.v
+	@# registers are paired by name, but where the reference holds an x (an index past the end of a vector, say)
+	@# any value of the netlist may match it, which eqcheck allows only with free registers
+	if grep -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.found; then \
+		golden_x=dont_care; registers="mode: settled"; else golden_x=free; registers="registers: paired"; fi; \
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$(DESIGN_TOP)'" \
+		"verilog_design2_top: '$(DESIGN_TOP)'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(notdir $(SYNTH_LIBS)),'in/lib/$(lib)'))]" \
+		"golden_x: $$golden_x" \
+		"$$registers" \
+		"coarse_cells: true" \
+		"clock: [clk, host_clk]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"budget_wall_s: 1800" \
+		"threads: $(NUM_CORES)" \
+		"report_json: report.json" \
+		> $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
