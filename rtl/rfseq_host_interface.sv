@@ -163,7 +163,13 @@ module rfseq_host_interface #(
         default: register_data = 32'd0;
       endcase
     end else if (is_coefficient) begin
-      register_data = 32'($signed(coefficients[(32'(coefficient_phase) * TAPS + 32'(coefficient_tap)) * 12 +: 12]));
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int tap = 0; tap < TAPS; tap++) begin
+          if (coefficient_phase == 2'(phase) && coefficient_tap == 3'(tap)) begin
+            register_data = 32'($signed(coefficients[(phase * TAPS + tap) * 12 +: 12]));
+          end
+        end
+      end
     end
   end
 

@@ -26,6 +26,7 @@ module rfseq_memory_port (
   logic take;
   logic refused;
   logic [3:0] access_macro;
+  logic [31:0] selected_data;
   logic sampled;
   logic captured;
   logic response_clk;
@@ -108,8 +109,17 @@ module rfseq_memory_port (
     .gated_clk(response_clk)
   );
 
+  always_comb begin
+    selected_data = 32'd0;
+    for (int index = 0; index < 10; index++) begin
+      if (access_macro == 4'(index)) begin
+        selected_data = read_data0[index];
+      end
+    end
+  end
+
   always_ff @(posedge response_clk) begin
-    memory_response_data <= read_data0[access_macro];
+    memory_response_data <= selected_data;
   end
 
 endmodule
