@@ -76,7 +76,7 @@ all: place
 ci: function place equivalence early check-floorplan
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES)
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
