@@ -16,6 +16,7 @@ GRID_LAYERS = {"met1", "met4", "met5"}
 WEST = ["clk", "host_clk", "rst_n", "host_rst_n", "s_axi_*", "seq_*", "scan_en", "test_mode", "scan_in*"]
 EAST = ["m_axis_*", "unblank*", "acq_marker", "scan_out*"]
 FLOP_OUTPUTS = ("Q", "Q_N")
+FILLERS = re.compile(r"__(fill|decap)_")
 
 
 def read_lef(paths):
@@ -99,9 +100,10 @@ def read_def(path):
             "boxes": [(int(x) + shape[0], int(y) + shape[1], int(x) + shape[2], int(y) + shape[3]) for x, y in places],
             "use": use.group(1) if use else "SIGNAL",
         }
+    # a routed net lists its wires after the connections, and their points look like connections
     for statement in statements(design.pop("NETS", [])):
         name = statement.split()[1]
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
     for statement in statements(design.pop("SPECIALNETS", [])):
         # wires have a width, vias stand at one point with width 0, and DRCFILL patches are part of via stacks
         design["special_layers"] |= {layer for layer, width, shape in
@@ -142,8 +144,11 @@ def check_outline(check, design, lef, settings):
     row_height = min(b - a for a, b in zip(heights, heights[1:]))
     core = (min(r[0] for r in rows), heights[0], max(r[2] for r in rows), heights[-1] + row_height)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
+    # fill and decap cells of a routed design take only free space
     used = 0.0
     for master, *_ in design["components"].values():
+        if FILLERS.search(master):
+            continue
         width, height = lef[master]["size"]
         used += width * height
     utilization = 100.0 * used / core_area
@@ -162,7 +167,7 @@ def check_macros(check, design, lef, settings, core):
     dbu = design["dbu"]
     macros = {}
     for name, (master, x, y, orient) in design["components"].items():
-        if lef[master]["class"] == "BLOCK":
+        if lef[master]["class"] == "BLOCK" and not FILLERS.search(master):
             width, height = lef[master]["size"]
             macros[name.replace("\\", "")] = (x, y, x + round(width * dbu), y + round(height * dbu), orient)
     check.expect(len(macros) == 10, f"{len(macros)} macros, 10 expected")
@@ -193,7 +198,7 @@ def check_macros(check, design, lef, settings, core):
     intruders = []
     for name, (master, x, y, orient) in design["components"].items():
         width, height = lef[master]["size"]
-        if lef[master]["class"] == "BLOCK":
+        if lef[master]["class"] == "BLOCK" or FILLERS.search(master):
             continue
         box = (x, y, x + round(width * dbu), y + round(height * dbu))
         for macro in macros.values():
@@ -324,7 +329,7 @@ def check_scan(check, design, lef):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
     args = parser.parse_args()

@@ -1,0 +1,124 @@
+import json
+import os
+import shutil
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+RESULTS = ROOT / "build" / "flow" / "orfs" / "results" / "sky130hd" / "rfseq" / "base"
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+CELL_LEF = FLOW_HOME / "platforms" / "sky130hd" / "lef" / "sky130_fd_sc_hd_merged.lef"
+SRAM_LEF = ROOT / "build" / "flow" / "views" / "sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+PLACED_DEF = RESULTS / "3_place.def"
+
+
+def run(command, **variables):
+    environment = dict(os.environ, **{name: str(value) for name, value in variables.items()})
+    result = subprocess.run(command, cwd=ROOT, env=environment, capture_output=True, text=True, timeout=180)
+    return result.returncode, result.stdout + result.stderr
+
+
+def make(target, **variables):
+    # variables go in through the environment, because on make's command line they would enter the
+    # flow's stage stamps and start the layout again
+    return run(["make", "--no-print-directory", target], **variables)
+
+
+def printed(output):
+    return output.splitlines()
+
+
+def need(path):
+    assert Path(path).is_file(), f"{path} is missing: run the flow through placement first"
+
+
+# scan shift
+
+@pytest.fixture(scope="module")
+def scan_run(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("scan")
+    status, output = make("scan-shift", CHECKS=folder)
+    return folder, status, output
+
+
+def test_scan_shift_passes_on_layout_netlist(scan_run):
+    _, status, output = scan_run
+    assert status == 0 and "SCAN PASS" in printed(output), output[-3000:]
+    assert output.count("of 128 bits out in order") == 8
+
+
+def test_scan_shift_fails_on_chain_without_last_flop(scan_run, tmp_path):
+    folder, _, _ = scan_run
+    netlist = folder / "scan" / "netlist.v"
+    need(netlist)
+    broken = tmp_path / "broken.v"
+    status, output = run(["python3", str(CASES / "scan" / "skip_last_flop.py"), str(netlist), str(broken)])
+    assert status == 0, output
+
+    status, output = make("scan-shift", CHECKS=tmp_path, SCAN_NETLIST=broken)
+    assert status != 0, output[-3000:]
+    assert "SCAN FAIL chain 5" in printed(output), output[-3000:]
+    assert "SCAN PASS" not in printed(output)
+
+
+# four-state outputs after reset
+
+def test_four_state_passes_on_rtl(tmp_path):
+    status, output = make("four-state", CHECKS=tmp_path)
+    assert status == 0 and "XCHECK PASS" in printed(output), output[-3000:]
+    assert "0 with an unknown bit" in output
+
+
+def test_four_state_fails_on_bvalid_without_reset(tmp_path):
+    files = json.loads((ROOT / "design.json").read_text())["files"]
+    shutil.copytree(ROOT / "rtl", tmp_path / "rtl")
+    status, output = run(["patch", "-p1", "-d", str(tmp_path), "-i", str(CASES / "four_state" / "bvalid_without_reset.patch")])
+    assert status == 0, output
+
+    status, output = make("four-state", CHECKS=tmp_path / "run", FOUR_STATE_RTL=" ".join(str(tmp_path / f) for f in files))
+    assert status != 0, output[-3000:]
+    assert "XCHECK FAIL" in printed(output) and "bvalid x" in output, output[-3000:]
+
+
+# hold buffer share
+
+def test_hold_buffers_fail_above_limit():
+    status, output = run(["python3", "scripts/check_hold_buffers.py", "--def", str(CASES / "hold_buffers" / "too_many.def"),
+                          "--lef", str(CELL_LEF)])
+    assert status == 1, output
+    assert "FAIL  hold buffer share 10.91%" in output, output
+
+
+def test_hold_buffers_pass_within_limit():
+    status, output = run(["python3", "scripts/check_hold_buffers.py", "--def", str(CASES / "hold_buffers" / "within_limit.def"),
+                          "--lef", str(CELL_LEF)])
+    assert status == 0, output
+    assert "pass  hold buffer share 3.92%" in output, output
+
+
+# floorplan
+
+def floorplan(def_file):
+    need(def_file)
+    need(SRAM_LEF)
+    return run(["python3", "scripts/check_floorplan.py", "--def", str(def_file), "--config", "flow/config.mk",
+                "--lef", str(CELL_LEF), "--lef", str(SRAM_LEF)])
+
+
+def test_floorplan_passes_on_placed_design():
+    status, output = floorplan(PLACED_DEF)
+    assert status == 0, output
+
+
+def test_floorplan_fails_on_rotated_bank(tmp_path):
+    need(PLACED_DEF)
+    rotated = tmp_path / "rotated_bank.def"
+    with open(rotated, "w") as out:
+        subprocess.run(["sed", "-f", str(CASES / "floorplan" / "rotated_bank.sed"), str(PLACED_DEF)], stdout=out, check=True)
+    status, output = floorplan(rotated)
+    assert status == 1, output
+    assert "FAIL  u_bank5 orientation W" in output, output
+    assert "FAIL  signal pins on their sides" in output, output
