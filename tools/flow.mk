@@ -1,5 +1,7 @@
 LAYOUT_EXE := /usr/local/bin/laypnr
-ORFS_TOOLS := OPENROAD_EXE=$(LAYOUT_EXE)
+# the tree builder spends skew on timing unless it is bounded, and copies of the capture gates would
+# leave the SRAM leaves
+ORFS_TOOLS := OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS='-max_skew 0.3 -no_gate_clones'
 LAYOUT_RUN := $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # synthesis: netlist, stages for the equivalence checker, reports
@@ -62,4 +64,25 @@ define equivalence_check
 		"report_json: report.json" \
 		> $(1)/job.yaml
 	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+# simulator checks: a scan shift through every chain of a layout netlist, and the control outputs in four
+# states after reset. Both run the kit's functional cell models and the SRAM's own model.
+SIM := poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps --threads $(NUM_CORES)
+SIM_MODELS = -v $(SC_DIR)/verilog/primitives.v -v $(SC_DIR)/verilog/sky130_fd_sc_hd.v -v $(SRAM_DIR)/verilog/$(SRAM).v
+
+# the chain lengths are the stitch's own report, so a chain that the netlist lost or lengthened fails
+# $(1) work folder, $(2) netlist, $(3) log of the scan stitch
+define scan_shift
+	rm -rf $(1) && mkdir -p $(1)
+	sed -n 's/^scan chain \([0-9]*\): \([0-9]*\) flops.*/+chain\1=\2/p' $(3) > $(1)/lengths.args
+	$(SIM) $(SIM_MODELS) $(2) tb/scan_shift_tb.sv --top scan_shift_tb $$(cat $(1)/lengths.args) > $(1)/sim.log 2>&1; \
+	status=$$?; grep -E '^(scan chain|ERROR|SCAN)' $(1)/sim.log; test $$status -eq 0 && grep -q '^SCAN PASS' $(1)/sim.log
+endef
+
+# $(1) work folder, $(2) RTL files
+define four_state
+	rm -rf $(1) && mkdir -p $(1)
+	$(SIM) $(SIM_MODELS) $(2) tb/rfseq_xcheck_tb.sv --top rfseq_xcheck_tb > $(1)/sim.log 2>&1; \
+	status=$$?; grep -E '^(four-state|seen|ERROR|XCHECK)' $(1)/sim.log; test $$status -eq 0 && grep -q '^XCHECK PASS' $(1)/sim.log
 endef
