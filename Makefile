@@ -47,6 +47,11 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan_map.tcl flow/sca
 	flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl flow/supply_checks.tcl flow/pins.tcl flow/constraint_checks.tcl
 PLACE_INPUTS := flow/config.mk flow/pins.tcl flow/release_channels.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/constraint_checks.tcl flow/supply_checks.tcl
 PLACED_DEF := $(RESULTS)/3_place.def
+CTS_INPUTS := flow/config.mk flow/macro_pins.tcl flow/clock_leaves.tcl flow/cts_repair.tcl flow/host_latency.tcl $(FLOW_SDC)
+GRT_INPUTS := flow/config.mk flow/macro_pins.tcl flow/global_route.tcl flow/antennas.tcl
+ROUTE_INPUTS := flow/config.mk
+FINISH_INPUTS := flow/config.mk flow/gds_pins.py
+FINAL_GDS := $(BUILD)/final/rfseq.gds
 
 # a stage runs again when the content of its inputs changes: each stamp holds their hashes and is
 # rewritten only when they differ
@@ -69,18 +74,24 @@ define stop_clock
 	@echo "$$(date -u +%FT%TZ) $(1) $$(( $$(date +%s) - $$(cat $(STAMPS)/$(1).start) )) s" >> $(BUILD)/stage_times.txt
 endef
 
-.PHONY: all ci function synth floorplan place equivalence equivalence-synth early check-floorplan picture FORCE
-all: place
+.PHONY: all ci function synth floorplan place cts grt route finish handoff equivalence equivalence-synth early \
+	check-floorplan check-clocks check-clocks-fails power-sources picture scan-shift four-state hold-buffers \
+	hold-buffers-cts check-floorplan-routed check-clocks-routed test-checks signoff FORCE
+all: handoff
 
 # the landing checks: sources and bench, the flow through global placement and what holds it
-ci: function place equivalence early check-floorplan
+ci: function place equivalence early check-floorplan scan-shift four-state test-checks
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+finish: $(FINAL_GDS)
 
 $(STAMPS)/views.sum: FORCE
 	$(call stamp,flow/sram_views.py $(SRAM_DIR)/lef/$(SRAM).lef $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib)
@@ -102,6 +113,7 @@ $(STAMPS)/floorplan.sum: FORCE | $(NETLIST)
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) && mkdir -p $(RESULTS)
+	rm -f $(foreach stage,place cts grt route finish,$(STAMPS)/$(stage).sum)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(call start_clock,floorplan)
@@ -118,6 +130,93 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(ORFS) do-place
 	$(call stop_clock,placement)
 	$(call check_logs,$(LOGS)/3_*.log)
+
+$(STAMPS)/cts.sum: FORCE | $(RESULTS)/3_place.odb
+	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_INPUTS) tools/flow.mk,$(MAKEOVERRIDES))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(call start_clock,clock_tree)
+	$(ORFS) do-cts
+	$(call stop_clock,clock_tree)
+	$(call check_logs,$(LOGS)/4_*.log)
+
+$(STAMPS)/grt.sum: FORCE | $(RESULTS)/4_cts.odb
+	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(GRT_INPUTS) tools/flow.mk,$(MAKEOVERRIDES))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(call start_clock,global_route)
+	$(ORFS) do-5_1_grt
+	$(call stop_clock,global_route)
+	$(call check_logs,$(LOGS)/5_1_*.log)
+
+$(STAMPS)/route.sum: FORCE | $(RESULTS)/5_1_grt.odb
+	$(call stamp,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(ROUTE_INPUTS) tools/flow.mk,$(MAKEOVERRIDES))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(call start_clock,detailed_route)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stop_clock,detailed_route)
+	$(call check_logs,$(LOGS)/5_2_*.log $(LOGS)/5_3_*.log)
+
+# final database, DEF, netlist and GDS; the GDS gets its pin shapes on the drawing datatype too
+$(STAMPS)/finish.sum: FORCE | $(RESULTS)/5_route.odb
+	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINISH_INPUTS) tools/flow.mk,$(MAKEOVERRIDES))
+
+$(FINAL_GDS): $(STAMPS)/finish.sum
+	$(call start_clock,finish)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	$(call stop_clock,finish)
+	$(call check_logs,$(LOGS)/6_report.log)
+	@mkdir -p $(@D)
+	python3 flow/gds_pins.py --in $(RESULTS)/6_final.gds --out $@
+	cp $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(@D)/
+	cp $(NETLIST) $(@D)/rfseq_synth.v
+
+# hand-off views: the timing model and parasitics of each corner come from a session of their own, against
+# the functional SDC without its driving cells, which a parent's own drivers replace
+HANDOFF := build/handoff
+FINAL_ODB := $(RESULTS)/6_final.odb
+CORNER_RC_ss_100C_1v60 := max
+CORNER_RC_tt_025C_1v80 := nom
+CORNER_RC_ff_n40C_1v95 := min
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_FILES := $(HANDOFF)/rfseq.gds $(HANDOFF)/rfseq.lef $(HANDOFF)/rfseq.v $(HANDOFF)/rfseq.def \
+	$(HANDOFF)/rfseq_func.sdc $(HANDOFF)/rfseq_shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rfseq_$(corner).lib $(HANDOFF)/rfseq_$(corner).spef)
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF)/rfseq.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/rfseq.v $(HANDOFF)/rfseq.def &: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.v $(HANDOFF)/rfseq.v
+	cp $(RESULTS)/6_final.def $(HANDOFF)/rfseq.def
+
+$(HANDOFF)/rfseq_%.sdc: constraints/rfseq_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/views.sdc: constraints/rfseq_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/rfseq.lef: $(HANDOFF)/rfseq_ss_100C_1v60.lib
+
+$(HANDOFF)/rfseq_%.lib $(HANDOFF)/rfseq_%.spef: $(FINAL_GDS) $(HANDOFF)/views.sdc flow/views.tcl
+	DATABASE=$(FINAL_ODB) CORNER=$* VIEWS_SDC=$(HANDOFF)/views.sdc OUT_DIR=$(HANDOFF) \
+		CORNER_LIBS='$(SC_DIR)/lib/sky130_fd_sc_hd__$*.lib $(SRAM_LIB)' \
+		RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(CORNER_RC_$*).calibre \
+		$(if $(filter ss_100C_1v60,$*),ABSTRACT=$(HANDOFF)/rfseq.lef) \
+		$(LAYOUT_RUN) flow/views.tcl > $(HANDOFF)/views_$*.log 2>&1 || { tail -20 $(HANDOFF)/views_$*.log; exit 1; }
+	$(call check_logs,$(HANDOFF)/views_$*.log)
+
+# the feed points of [power] in the sign-off configuration, from the final DEF
+power-sources:
+	python3 flow/power_sources.py --def $(RESULTS)/6_final.def
 
 # equivalence of the placed (default) or synthesized netlist with the RTL
 $(BUILD)/equivalence/place/placed.v: $(RESULTS)/3_place.odb
@@ -138,7 +237,76 @@ check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 		--lef $(CELL_LEF) --lef $(SRAM_LEF)
 
+# clock latency and skew after the tree. 0.5 ns is the sign-off's allowance around the mean for the port
+# registers of a block with macros, which the specification applies at the ports and the tree keeps at every
+# register; 0.25 ns is the skew that the specification allows between the two clock ports.
+# It reads the tree's DEF with placement estimates, or a routed DEF and its SPEF (CLOCK_DEF, CLOCK_SPEF),
+# and builds nothing, so that its variables leave the stage stamps alone.
+SKEW_LIMIT ?= 0.5
+DOMAIN_LIMIT ?= 0.25
+CLOCK_DEF ?= $(RESULTS)/4_cts.def
+CLOCK_SPEF ?=
+check-clocks:
+	LEF_FILES='$(LEF_FILES)' LIB_FILES='$(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)' \
+		DEF_FILE=$(CLOCK_DEF) SDC_FILE=constraints/rfseq_func.sdc RC_FILE=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+		SPEF_FILE=$(CLOCK_SPEF) REPORT=$(BUILD)/clock_report.txt SKEW_LIMIT=$(SKEW_LIMIT) DOMAIN_LIMIT=$(DOMAIN_LIMIT) \
+		openroad -no_init -exit scripts/clock_report.tcl > $(BUILD)/clock_report.log 2>&1 \
+		|| { tail -30 $(BUILD)/clock_report.log; exit 1; }
+	cat $(BUILD)/clock_report.txt
+
+# the same report must fail under the deliberately tight limits of the test case
+check-clocks-fails:
+	! $(MAKE) --no-print-directory check-clocks $$(grep -v '^#' tests/cases/clock_report/tight_limits.env)
+	grep 'limits exceeded' $(BUILD)/clock_report.log
+
 picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(RESULTS)/3_place.odb
 	LEF_FILES='$(LEF_FILES)' DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/place_png.log 2>&1 || { tail -20 $(BUILD)/place_png.log; exit 1; }
+
+# the project's own checks beside sign-off: scan shift, four-state outputs, hold buffer share
+CHECKS ?= build/checks
+SCAN_DATABASE ?= $(RESULTS)/3_place.odb
+SCAN_NETLIST ?= $(CHECKS)/scan/netlist.v
+FOUR_STATE_RTL ?= $(RTL_FILES)
+
+$(CHECKS)/scan/netlist.v: $(SCAN_DATABASE)
+	@mkdir -p $(@D)
+	$(call write_layout_netlist,$<,$@)
+
+$(CHECKS)/scan_routed/netlist.v: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	$(call write_layout_netlist,$(RESULTS)/6_final.odb,$@)
+
+scan-shift: $(SCAN_NETLIST)
+	$(call scan_shift,$(CHECKS)/scan/run,$<,$(LOGS)/3_1_place_gp_skip_io.log)
+
+four-state:
+	$(call four_state,$(CHECKS)/four_state,$(FOUR_STATE_RTL))
+
+hold-buffers: $(FINAL_GDS)
+	python3 scripts/check_hold_buffers.py --def $(RESULTS)/6_final.def --lef $(CELL_LEF) --lef $(SRAM_LEF)
+
+hold-buffers-cts: $(RESULTS)/4_cts.odb
+	python3 scripts/check_hold_buffers.py --def $(RESULTS)/4_cts.def --lef $(CELL_LEF) --lef $(SRAM_LEF)
+
+check-floorplan-routed: $(FINAL_GDS)
+	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --config flow/config.mk \
+		--lef $(CELL_LEF) --lef $(SRAM_LEF)
+
+check-clocks-routed: $(HANDOFF)/rfseq_ss_100C_1v60.spef
+	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$<
+
+# each own check on its committed bad input
+test-checks:
+	python3 -m pytest -q tests
+
+# the whole sign-off of the routed block, then every own check; all run, and any miss fails the target
+signoff: handoff $(CHECKS)/scan_routed/netlist.v
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	for check in check-floorplan-routed hold-buffers check-clocks-routed four-state; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(call scan_shift,$(CHECKS)/scan_routed/run,$(CHECKS)/scan_routed/netlist.v,$(LOGS)/3_1_place_gp_skip_io.log) || status=1; \
+	exit $$status

@@ -482,11 +482,22 @@ the supply fed there. Each macro is counted at 5 mW.
 Clock tree and scan
 -------------------
 
-One core tree runs from clk on the west edge along the band. Each
-macro's clock pins and its wrapper's output registers hang on one leaf,
-so skew does not eat into the half-cycle read. The host tree is small and
-is padded to the core tree's mean latency at the registers where the two
-domains meet. Clock gates (sky130_fd_sc_hd__sdlclkp behind a wrapper) gate
+One core tree runs from clk on the west edge along the band. Each SRAM
+port has a leaf buffer of its own that drives the port's clock pin and
+the clock gate of the wrapper's output register for that port, so skew
+does not eat into the half-cycle read. A single leaf for both ports of a
+macro was tried and gave 0.8 to 1.7 ns of slew at the far pin, because
+its wire runs round the macro. The host tree is small and is padded at
+its root to the core tree's mean latency at the registers where the two
+domains meet.
+
+The tree is held to three limits, which the project's clock report
+checks after the tree and on the routed layout: no SRAM output register
+is clocked before its macro's clock pin, the mean latencies of the two
+trees at the registers where the domains meet differ by at most 0.25 ns
+(the skew allowed between the clock ports), and each clock spreads by at
+most 0.5 ns over its registers (the allowance that sign-off gives port
+registers around the mean clock arrival in a block with macros). Clock gates (sky130_fd_sc_hd__sdlclkp behind a wrapper) gate
 each channel's state in its slot, the coefficient registers and the
 register bank.
 

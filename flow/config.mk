@@ -48,3 +48,17 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_channels.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+
+# clock tree: repair runs after the constraints are read again with the tree's latencies
+export TIMING_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_leaves.tcl
+export MACRO_KEEPOUT = $(MACRO_PLACE_HALO)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl

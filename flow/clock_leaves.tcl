@@ -1,0 +1,36 @@
+# each port of each SRAM gets a leaf of its own, which drives the macro's clock pin of that port and the
+# capture gate of its output registers; the tree builder keeps it and balances behind it, so the output
+# registers never clock before the macro and skew cannot eat the half-cycle read
+source [file join [file dirname [info script]] macro_pins.tcl]
+set block [ord::get_db_block]
+
+# the wrapper's sdlclkp_1 drives 32 registers: the tree is built with the strongest size, which later
+# repairs may size down
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+foreach macro $macros {
+    if {![regexp {^(u_\w+)[./]u_macro$} [$macro getName] -> wrapper]} {
+        utl::error FLW 981 "macro [$macro getName] is in no SRAM wrapper"
+    }
+    foreach port {0 1} {
+        set gate [$block findInst $wrapper.u_capture_gate$port.u_cell]
+        if {$gate eq "NULL"} {
+            utl::error FLW 982 "no capture gate $wrapper.u_capture_gate$port"
+        }
+        $gate swapMaster $gate_master
+        set pins [get_pins [list [$macro getName]/clk$port [$gate getName]/CLK]]
+        set leaf [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
+            -location [beside_pin $macro clk$port] \
+            -buffer_name ${wrapper}_clock_leaf$port -net_name ${wrapper}_clock_leaf$port]
+        set_dont_touch $leaf
+        set_dont_touch [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]
+    }
+}
+puts "clock leaves: [expr {2 * [llength $macros]}] for [llength $macros] macros"

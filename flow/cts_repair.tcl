@@ -1,0 +1,12 @@
+# port budgets count from the built tree, so the constraints are read again before repair
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] host_latency.tcl]
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+write_def $::env(RESULTS_DIR)/4_cts.def

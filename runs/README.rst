@@ -1,0 +1,93 @@
+Runs
+====
+
+Each decisive run of the layout flow, with its record where it decided something. Timing is at the slow
+corner (ss_100C_1v60) for setup and at the fast corner (ff_n40C_1v95) for hold. Figures from the flow
+are its own estimates after the stage's repair; figures from the sign-off are extracted and per mode.
+Overflow counts the tracks over the global router's adjusted capacity. Cell area is that of the placed
+standard cells without taps and fill, and utilization counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC count
+     - cell area (um2)
+     - utilization
+   * - 01_taps_sizing
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 305,633 (TAPS = 6)
+     - not run
+   * - 02_first_placement
+     - global placement
+     - 0.528 (ideal clocks)
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 48.45%
+   * - 03_clock_tree, leaves moved after the tree
+     - clock tree
+     - 1.001
+     - 0
+     - 0.100 (2,091 hold buffers)
+     - not run
+     - not run
+     - 415,072
+     - 49.2%
+   * - 03_clock_tree, one leaf per macro
+     - clock tree
+     - 0.722
+     - 0
+     - 0.100
+     - not run
+     - not run
+     - 400,144
+     - 49.0%
+   * - 04_global_route, reserve 0.45 / 0.35
+     - global route
+     - 1.101
+     - 0
+     - 0.102
+     - 215 tracks on 201 edges
+     - not run
+     - 410,774
+     - 49.1%
+   * - 04_global_route, reserve 0.35 / 0.25, one leaf per port
+     - global route
+     - 0.932
+     - 0
+     - 0.102
+     - 25 tracks on 25 edges
+     - not run
+     - 408,639
+     - 49.1%
+   * - 05_first_route (sign-off, whole run)
+     - GDS
+     - 0.861 (func), 3.902 (shift)
+     - 0
+     - 0.076 (func and shift)
+     - 25 tracks on 25 edges
+     - 0 (2 antenna nets)
+     - 410,713
+     - 48.87%
+   * - 06_antennas (sign-off: slack, electrical, antenna)
+     - GDS
+     - 0.859 (func), 3.862 (shift)
+     - 0
+     - 0.075 (func and shift)
+     - 24 tracks on 24 edges
+     - 0 (router; DRC not run again)
+     - 410,802
+     - 49% (router's figure)
