@@ -441,11 +441,21 @@ Floorplan
 
 The block is one flat level, rfseq, so flat timing across a hierarchy does
 not apply. The core is four macros wide with five gaps of 60 um, so it is
-4 x 683.1 + 5 x 60 = 3,032.4 um wide. Its height follows from 48%
-utilization (cells, taps and macros over the core) at the measured cell
-area, as recorded at RTL freeze. The ten macros take 10 x 683.1 x 416.54 =
-2.845 mm2, so with about 0.5 mm2 of cells and taps the core is about
-7.0 mm2 and 2.3 mm high, and the outline stays far below 2:1.
+4 x 683.1 + 5 x 60 = 3,032.4 um wide (3,032.8 um on the site grid). Its
+height follows from 48% utilization (cells, taps and macros over the
+core) at the measured cell area.
+
+At RTL freeze the synthesized netlist holds 0.348 mm2 of standard cells,
+counting every flip-flop as its scan twin, and the ten macros take
+10 x 683.1 x 416.54 = 2.845 mm2. Taps take one site in every 28 um of each
+row outside the macros' keep-out (3.07 mm2 with a 10 um halo), which is
+1.64% of that area. The core is then
+(0.348 + 2.845 - 0.0164 x 3.07) / (0.48 - 0.0164) = 6.78 mm2, which the
+floorplan rounds up to whole rows: 3,032.8 x 2,238.6 um. With a margin of
+four rows and 22 sites on each side the die is 3,053.0 x 2,260.4 um
+(6.90 mm2), 1.35:1. The clock tree and timing repair add buffers, so the
+routed layout reaches about 49% (the run records give the figure of each
+run).
 
 .. code-block:: text
 
@@ -506,3 +516,12 @@ by location after global placement into eight chains (scan_in[7:0],
 scan_out[7:0]) of about equal length. Host-domain flip-flops are on chains
 of their own, and no chain ends on a synchronizer's first stage. Shift
 runs at 20 MHz on both clock ports.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit b0a94f5, after the first whole sign-off on
+the routed layout showed no check that called for an RTL change. TAPS is
+6. From then on an RTL change needs a reason from a sign-off report, a
+review finding or a failing test, and the coverage check (90% of lines and
+branches) runs in CI beside the mutant check.

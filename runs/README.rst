@@ -91,3 +91,12 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 0 (router; DRC not run again)
      - 410,802
      - 49% (router's figure)
+   * - 07_base_signoff (sign-off, whole run)
+     - GDS
+     - 0.859 (func), 3.862 (shift)
+     - 0
+     - 0.075 (func and shift)
+     - 24 tracks on 24 edges
+     - 0 (DRC, router), LVS clean, no antenna
+     - 410,801
+     - 48.87%
