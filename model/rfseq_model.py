@@ -268,13 +268,13 @@ class Sequencer:
                 regime = None
 
         for edge in range(1, end + 1):
-            todo = []
+            due_actions = []
             while cursor < len(actions) and actions[cursor][0] == edge:
-                todo.append(actions[cursor][2:])
+                due_actions.append(actions[cursor][2:])
                 cursor += 1
 
             # core reset
-            for kind, _ in todo:
+            for kind, _ in due_actions:
                 if kind == "core_fall":
                     end_regime(edge - 1)
                     fall_edge, entry_edge = edge, edge + 1
@@ -294,12 +294,12 @@ class Sequencer:
                 fall_edge = entry_edge = leave_edge = None
             settling = fall_edge is not None and edge <= fall_edge + 1
 
-            for kind, _ in todo:
+            for kind, _ in due_actions:
                 if kind == "both_reset":
                     active = 0
 
             # sequencer port
-            for kind, args in todo:
+            for kind, args in due_actions:
                 if kind != "restart":
                     continue
                 if in_reset or settling:
@@ -351,7 +351,7 @@ class Sequencer:
                         trigger = edge
 
             # host side
-            for kind, args in todo:
+            for kind, args in due_actions:
                 if kind == "swap" and not (in_reset or settling):
                     if engine_idle:
                         take_swap(edge)
