@@ -69,6 +69,46 @@ clock arrival (limit 0.5 ns with macros), clock slew at typical is 107 ps
    * - mutants
      - 86.7% caught, 95% in control logic
 
+The second run, on the same layout with the stale row removed
+(``signoff run signoff/rfseq.toml -j 8``, commit aeeff21), passed every
+check::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  bench        16 of 16 items passed, 22 s
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  coverage     3 of 3 items passed, 53 s
+   PASS  crossings    4 of 4 items passed, 96 s
+   PASS  equiv        6 of 6 items passed, 125 s
+   PASS  placement    4 of 4 items passed, 155 s
+   PASS  parasitics   3 of 3 items passed, 233 s
+   PASS  electrical   19 of 19 items passed, 234 s
+   PASS  corners      12 of 12 items passed, 235 s
+   PASS  slack        45 of 45 items passed, 236 s
+   PASS  grid         7 of 7 items passed, 248 s
+   PASS  antenna      1 of 1 items passed, 252 s
+   PASS  macros       7 of 7 items passed, 325 s
+   PASS  constrained  19 of 19 items passed, 367 s
+   PASS  clocks       16 of 16 items passed, 367 s
+   PASS  exceptions   3 of 3 items passed, 367 s
+   PASS  sdc          23 of 23 items passed, 368 s
+   PASS  power        4 of 4 items passed, 413 s
+   PASS  gatesim      24 of 24 items passed, 422 s
+   PASS  routing      6 of 6 items passed, 571 s
+   PASS  mutants      2 of 2 items passed, 628 s
+   PASS  rtl          7 of 7 items passed, 638 s
+   PASS  ir           2 of 2 items passed, 754 s
+   PASS  lvs          10 of 10 items passed, 1241 s
+   PASS  drc          3 of 3 items passed, 2233 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rfseq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The project's own checks were run on the same layout. The floorplan
 check (48.87%, 1.35:1, macro orientations, pin sides, eight chains), the
 hold-buffer share (774 buffers, 1.12% of cell area), the scan shift
