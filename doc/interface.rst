@@ -187,6 +187,11 @@ enters reset completes with SLVERR and read data zero. An access presented
 in the first cycle after a reset ends, and held as the protocol requires,
 is accepted within four host cycles after both domains are out of reset.
 
+Counting in core edges, a memory write whose handshake is sampled at edge
+A is written into its SRAM at edge A + 6. If the core domain enters reset
+at edge A + 5 or earlier, nothing is written. If it enters reset later,
+the word is written whole, even when the response is SLVERR.
+
 Register map
 ------------
 
@@ -253,6 +258,11 @@ Any other address, including COEF_p_k for k of TAPS or more, is unmapped
 (DECERR). A write to ID, STATUS, TIME_LOW or TIME_HIGH is answered OKAY and
 changes nothing. Register writes honour the byte strobes. A memory write with a
 byte strobe clear leaves that byte unchanged.
+
+A TIME_LOW read returns the value of the frame that holds the core edge at
+which its address handshake is sampled. While the timebase runs from a
+restart sampled at edge R with value L, a handshake at any edge from
+R + 8k to R + 8k + 7 returns L + k.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -368,7 +378,7 @@ Requests that meet
    * - events in consecutive frames on one channel
      - each starts in its own frame, 24 cycles after its fire
    * - several channels need one bank in one cycle
-     - the first fetch of a new event first, then round-robin; no sample is late
+     - no sample is late, and the order of service is free (see below)
    * - core reset alone
      - playback stops, swap cancelled, active half and host registers kept; pending memory access ends with SLVERR
    * - host reset alone
@@ -378,4 +388,20 @@ Requests that meet
    * - first access after a reset
      - accepted within four host cycles after both domains are out of reset
    * - core reset asserted during a memory write
-     - the write is done whole or not at all, and other SRAM words are unchanged
+     - written whole or not at all, as the edge at which the core domain enters reset decides (AXI4-Lite port). Other SRAM words are unchanged
+
+Choices not seen at the ports
+-----------------------------
+
+Two internal choices leave every port and register unchanged, so the
+interface leaves them free and a testbench cannot tell them apart.
+
+- The order in which a bank serves several channels that need it in one
+  cycle, and any bank read whose data no channel takes. The specification
+  gives the first fetch of a new event priority and serves the rest
+  round-robin (Channel fetchers and bank crossbar). Another order or an
+  extra read can only delay a fetch, and no delay that contention causes
+  makes a sample late.
+- What the memory port's read-data path holds while the core domain is in
+  reset. A read cut by the reset returns zero, and every later memory read
+  loads the path again before its response.

@@ -148,6 +148,13 @@ def test_first_sample_latency_gate_and_marker():
     expect(trace[124][:3], (1, 0, 0))
 
 
+def test_timebase_frame_holds_its_last_edge():
+    sequencer = single_event_model()
+    sequencer.run(1000)
+    # loaded with 100 and started at edge 100, so edges 100 to 107 read 100 and edge 108 starts 101
+    expect([sequencer.time_at(edge) for edge in (99, 100, 107, 108, 115, 116)], [0, 100, 100, 101, 101, 102])
+
+
 def test_unwritten_word_is_refused():
     sequencer = single_event_model(second_word=False)
     with pytest.raises(model.UnwrittenWord):

@@ -14,7 +14,7 @@ from rfseq_model import (  # noqa: E402
     DESCRIPTOR_BASE, FRAME, ID_BASE, LATENCY, SLOTS, AmbiguityError, Memory, Sequencer,
     address_of, coef_address, decode, descriptor_word, gate_edges, record_words, wave_word, weight_word)
 
-OKAY, SLVERR, DECERR, REFUSABLE, CUT = 0, 2, 3, 4, 5
+OKAY, SLVERR, DECERR, REFUSABLE, CUT, TIMED = 0, 2, 3, 4, 5, 6
 TOGETHER, AW_FIRST, W_FIRST = 0, 1, 2
 FIRST_CYCLE = 1 << 12
 
@@ -83,8 +83,8 @@ class Run:
         flags = delay << 8 | (FIRST_CYCLE if first else 0)
         return self._access((2, address, data, mask, resp, flags), ACCESS_EDGES + 2 * delay)
 
-    def read_either(self, address, new, old):
-        self._access((3, address, new, old, 0, 0), ACCESS_EDGES)
+    def read_either(self, address, new, old, first=False):
+        self._access((3, address, new, old, 0, FIRST_CYCLE if first else 0), ACCESS_EDGES)
 
     def poll(self, address, value, mask, tries=8):
         self._access((4, address, value, mask, tries, 0), tries * ACCESS_EDGES)
@@ -100,6 +100,22 @@ class Run:
         first, last = self._access(line, 2 * ACCESS_EDGES)
         self.settled = max(self.settled, last + 1)
         self.host[-1] = lambda model: (7, 0, model.time_at(first), model.time_at(last), 0, 0)
+
+    def read_time_frames(self, rounds=8):
+        """TIME_LOW reads that the bench checks against the frame of the edge at which each is accepted."""
+        self.wait(self.cursor)
+        first, last = self._access([8, 0, 0, 0, rounds, 0], rounds * (2 * ACCESS_EDGES + 6))
+        self.settled = max(self.settled, last + 1)
+        self.host[-1] = lambda model: (8, *self._frame_origin(model, first, last), 0, rounds, 0)
+
+    def _frame_origin(self, model, first, last):
+        _, running, base, anchor = [change for change in model.time_changes if change[0] <= first][-1]
+        if not running or any(first < change[0] <= last for change in model.time_changes):
+            raise AmbiguityError(f"{self.name}: the timebase does not run steadily from edge {first} to {last}")
+        # host edges are odd, so only an even start edge puts one on the last edge of a frame
+        if anchor % 2:
+            raise AmbiguityError(f"{self.name}: the timebase started at odd edge {anchor}")
+        return anchor, base
 
     def status_now(self, fixed=0, fixed_mask=0, first=False, earliest=0):
         """Expect the model's STATUS, with SWAP_PENDING and SHADOW_BUSY given by fixed and fixed_mask."""
@@ -655,7 +671,7 @@ def core_reset(run):
         run.store("wave", j, word)
     run.store("wave", 8, 0x5A5AA5A5)
     cut_edge = run.after(20)
-    run.write(address_of("wave", 8), b_pulses[0][1][8], resp=CUT)
+    run.write(address_of("wave", 8), b_pulses[0][1][8], resp=TIMED)
     fall = cut_edge + 5
     run.core_reset(fall, fall + 46, fall_ps=500)
     run.wait(fall + 36)
@@ -664,6 +680,16 @@ def core_reset(run):
     run.read_either(address_of("wave", 8), b_pulses[0][1][8], 0x5A5AA5A5)
     for j in range(4):
         run.check("wave", j)
+
+    # the core domain enters reset one edge before a write reaches its SRAM, in every macro, then at that edge
+    targets = [("wave", 40 + bank, 9) for bank in range(8)] + [("event", 200, 9), ("weight", 200, 9), ("wave", 47, 10)]
+    for kind, index, entry in targets:
+        run.store(kind, index, 0x3CC35AA5)
+        edge = run.cursor + 20
+        edge = run.wait(edge + 1 - edge % 2)
+        run.write(address_of(kind, index), 0x0FF0F00F, resp=TIMED)
+        run.core_reset(edge + entry - 1, edge + entry + 9)
+        run.read_either(address_of(kind, index), 0x0FF0F00F, 0x3CC35AA5, first=True)
     run.store("wave", 8, b_pulses[0][1][8])
     for j, word in enumerate(b_pulses[0][1][10:]):
         run.store("wave", 10 + j, word)
@@ -914,7 +940,8 @@ def axi(run):
     run.wait(load + 20)
     run.read_time()
     run.status_now(0, STATUS_PENDING)
-    start = run.restart(run.after(5), start=True)
+    start = run.after(5)
+    start = run.restart(start + start % 2, start=True)
     run.wait(frame(start, base, base + 10))
     run.read(ERROR, 1)
     run.status_now(0, STATUS_PENDING)
@@ -934,6 +961,7 @@ def axi(run):
     run.wait(frame(start, base, base + 0x100) - 12)
     for n in range(2):
         run.read_time()
+    run.read_time_frames()
 
     # CONTROL without its low byte, then a swap request twice
     b_pulses = {0: (24, shaped("chirp", 6, 24000, run.rng))}
