@@ -122,3 +122,72 @@ def test_floorplan_fails_on_rotated_bank(tmp_path):
     assert status == 1, output
     assert "FAIL  u_bank5 orientation W" in output, output
     assert "FAIL  signal pins on their sides" in output, output
+
+
+# qualification ECO
+
+ECO_CASES = CASES / "eco"
+
+
+def eco_changes(eco_def, counts):
+    return run(["python3", "scripts/check_eco_changes.py", "--base", str(ECO_CASES / "base.def"), "--eco", str(eco_def),
+                "--lef", str(CELL_LEF), "--lef", str(ECO_CASES / "ram.lef"), "--counts", str(counts)])
+
+
+def test_eco_changes_pass_at_limit(tmp_path):
+    counts = tmp_path / "counts.tsv"
+    status, output = eco_changes(ECO_CASES / "eco_at_limit.def", counts)
+    assert status == 0, output
+    assert "pass  3 instances touched, 3.00% of the base, at most 3.0% allowed" in printed(output), output
+    written = dict(line.split("\t") for line in counts.read_text().splitlines())
+    assert (written["added"], written["resized"], written["moved"], written["removed"]) == ("1", "1", "1", "0")
+    assert written["base_instances"] == "100"
+
+
+def test_eco_changes_fail_over_limit_with_missing_cell(tmp_path):
+    counts = tmp_path / "counts.tsv"
+    status, output = eco_changes(ECO_CASES / "eco_over_limit.def", counts)
+    assert status == 1, output
+    assert "FAIL  4 instances touched, 4.00% of the base, at most 3.0% allowed" in printed(output), output
+    assert "1 removed: gate[9]" in output, output
+    assert "touched\t4" in counts.read_text()
+
+
+def test_eco_changes_fail_on_flipped_macro(tmp_path):
+    status, output = eco_changes(ECO_CASES / "eco_macro_flipped.def", tmp_path / "counts.tsv")
+    assert status == 1, output
+    assert "FAIL  macro u_ram1.u_macro: test_ram at (20000, 100640, 'FS') in the base" in output, output
+
+
+def test_eco_changes_fail_on_moved_supply_strap(tmp_path):
+    status, output = eco_changes(ECO_CASES / "eco_supply_moved.def", tmp_path / "counts.tsv")
+    assert status == 1, output
+    assert "FAIL  special net vssd1: 1 shapes only in the base, 1 only in the ECO" in output, output
+
+
+@pytest.mark.parametrize("case, message", [
+    ("eco_unparsed.def", "FAIL  unparsed: " + str(ECO_CASES / "eco_unparsed.def") + ":19:"),
+    ("eco_no_special.def", "no SPECIALNETS section"),
+    ("no_such.def", "No such file or directory"),
+])
+def test_eco_changes_fail_when_unreadable(tmp_path, case, message):
+    counts = tmp_path / "counts.tsv"
+    counts.write_text("left from an earlier run\n")
+    status, output = eco_changes(ECO_CASES / case, counts)
+    assert status == 1, output
+    assert message in output, output
+    assert not counts.exists()
+
+
+def test_hold_buffers_count_eco_buffers():
+    status, output = run(["python3", "scripts/check_hold_buffers.py", "--def", str(ECO_CASES / "eco_at_limit.def"),
+                          "--lef", str(CELL_LEF), "--lef", str(ECO_CASES / "ram.lef")])
+    assert status == 0, output
+    assert "hold buffers: 4 cells" in output and "pass  hold buffer share 3.80%" in output, output
+
+
+def test_hold_buffers_fail_above_limit_after_eco():
+    status, output = run(["python3", "scripts/check_hold_buffers.py", "--def", str(ECO_CASES / "eco_hold_heavy.def"),
+                          "--lef", str(CELL_LEF), "--lef", str(ECO_CASES / "ram.lef")])
+    assert status == 1, output
+    assert "FAIL  hold buffer share 8.18%" in output, output
