@@ -61,6 +61,70 @@ time and seq_start. The next table is written into the new shadow half
 once STATUS.SWAP_PENDING and STATUS.SHADOW_BUSY are both clear, and
 requested with CONTROL.SWAP before the current table's last record fires.
 
+Metal fill
+----------
+
+The block's GDS contains no metal fill. Fill is added once, by the chip's
+fill step, and it must cover the block's area as well as the space around
+it. The kit checks pattern density in windows of 700 um stepped by 70 um
+over the whole chip (SkyWater SKY130 PDK documentation, periphery rules,
+m1.pd.2a and m1.pd.2b and the matching rules of the other metals). Every
+window along the block's edges therefore also takes in its neighbours,
+among them the digital upconverter at the east edge, and only the chip
+can balance those windows. The block's own metal stays well under the
+kit's maximum density over the whole die (table below), so the chip's
+fill has room to add metal over the block on every layer. One fill step
+at the chip also leaves a single set of fill shapes for the chip's DRC,
+LVS and extraction.
+
+The block's timing was signed off without fill. Fill adds capacitance to
+the block's nets, so the chip must extract the block's area with its fill
+in place and time the block's paths again against the margins in the
+sign-off record.
+
+.. list-table:: Metal density of the block without fill, whole die
+   :header-rows: 1
+
+   * - layer
+     - density
+     - kit's maximum
+     - result
+   * - li1
+     - 13.9%
+     - 60%
+     - pass
+   * - met1
+     - 21.3%
+     - 60%
+     - pass
+   * - met2
+     - 11.6%
+     - 60%
+     - pass
+   * - met3
+     - 6.2%
+     - 60%
+     - pass
+   * - met4
+     - 9.9%
+     - 60%
+     - pass
+   * - met5
+     - 12.7%
+     - 76%
+     - pass
+
+The figures come from one run of the kit's KLayout density rules on the
+GDS of the routed base revision, outside the sign-off. These rules
+compare the density of each layer over the whole die with its maximum,
+and they found no violation. The kit's windowed density script, which
+also checks a minimum density in every 700 um window (35% on li1 to met4
+and 45% on met5), was started in the same run and stopped at the run's
+30-minute limit after 709 of the 1,452 tiles of 70 um, so the
+windowed rules were not evaluated. The block's density over the whole
+die is far below those minimums on every layer, and the chip's fill must
+raise it. The block's sign-off does not run the density rules.
+
 Hand-off views
 --------------
 
