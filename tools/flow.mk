@@ -1,7 +1,12 @@
 LAYOUT_EXE := /usr/local/bin/laypnr
+ESTIMATES_TCL := $(CURDIR)/tools/estimates.tcl
+ROUTE_TCL := $(CURDIR)/tools/route_clock.tcl
+ECO_REPAIR := $(CURDIR)/tools/eco_repair.tcl
+
 # the tree builder spends skew on timing unless it is bounded, and copies of the capture gates would
-# leave the SRAM leaves
-ORFS_TOOLS := OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS='-max_skew 0.3 -no_gate_clones'
+# leave the SRAM leaves; the routed tree is evened out after detailed routing
+ORFS_TOOLS := OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS='-max_skew 0.3 -no_gate_clones' ESTIMATES_TCL=$(ESTIMATES_TCL) \
+	POST_DETAIL_ROUTE_TCL=$(ROUTE_TCL)
 LAYOUT_RUN := $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # synthesis: netlist, stages for the equivalence checker, reports
