@@ -429,8 +429,10 @@ sign-off at the port.
 The SRAM read has half a cycle. The macro samples addr1 at the rising edge
 and drives dout1 after the falling edge, so the bank output register in
 the wrapper sees 6.25 ns less the macro's read delay after the falling
-edge. The wrapper register is placed at the macro's dout1 pins and shares
-its clock leaf, so this path carries no wire and no skew worth counting.
+edge. The wrapper register shares the port's clock leaf, so the path
+carries no skew worth counting. The placer puts the register where its
+data are used, often beside the fetchers and up to 1.9 mm from the macro,
+so the path does carry that wire, and its slack is timed like any other.
 
 rst_n and host_rst_n are asynchronous inputs that reach only their reset
 synchronizers. They are bounded by a maximum delay of one core period and
@@ -495,11 +497,22 @@ Clock tree and scan
 One core tree runs from clk on the west edge along the band. Each SRAM
 port has a leaf buffer of its own that drives the port's clock pin and
 the clock gate of the wrapper's output register for that port, so skew
-does not eat into the half-cycle read. A single leaf for both ports of a
-macro was tried and gave 0.8 to 1.7 ns of slew at the far pin, because
-its wire runs round the macro. The host tree is small and is padded at
-its root to the core tree's mean latency at the registers where the two
-domains meet.
+does not eat into the half-cycle read. The leaf stands beside the clock
+pin, or halfway to the gate where the gate lies more than 800 um from
+the macro, so that neither wire loses its edge. A single leaf for both
+ports of a macro was tried and gave 0.8 to 1.7 ns of slew at the far
+pin, because its wire runs round the macro. The host tree is small and
+is padded at its root to the core tree's mean latency at the registers
+where the two domains meet.
+
+The tree is built on wire estimates that follow the slow corner's
+extraction rules, and after detailed routing it is evened out again on
+the extracted wires. Estimates from the platform's layer values priced
+long trunks about 20% too high in capacitance and leaf wires far too low
+in resistance, which left the routed tree 0.7 ns wide. Every clock net
+stays at or under 1.0 ns of transition at the slow corner, the limit of
+the qualification stepping, because the qualification ECO may not touch
+the tree.
 
 The tree is held to three limits, which the project's clock report
 checks after the tree and on the routed layout: no SRAM output register
@@ -507,7 +520,9 @@ is clocked before its macro's clock pin, the mean latencies of the two
 trees at the registers where the domains meet differ by at most 0.25 ns
 (the skew allowed between the clock ports), and each clock spreads by at
 most 0.5 ns over its registers (the allowance that sign-off gives port
-registers around the mean clock arrival in a block with macros). Clock gates (sky130_fd_sc_hd__sdlclkp behind a wrapper) gate
+registers around the mean clock arrival in a block with macros).
+
+Clock gates (sky130_fd_sc_hd__sdlclkp behind a wrapper) gate
 each channel's state in its slot, the coefficient registers and the
 register bank.
 

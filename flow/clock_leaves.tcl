@@ -2,6 +2,9 @@
 # capture gate of its output registers; the tree builder keeps it and balances behind it, so the output
 # registers never clock before the macro and skew cannot eat the half-cycle read
 source [file join [file dirname [info script]] macro_pins.tcl]
+
+# the tree is built on estimates that follow the slow corner's extraction
+source $::env(ESTIMATES_TCL)
 set block [ord::get_db_block]
 
 # the wrapper's sdlclkp_1 drives 32 registers: the tree is built with the strongest size, which later
@@ -26,8 +29,20 @@ foreach macro $macros {
         }
         $gate swapMaster $gate_master
         set pins [get_pins [list [$macro getName]/clk$port [$gate getName]/CLK]]
-        set leaf [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
-            -location [beside_pin $macro clk$port] \
+
+        # a gate placed far from its macro, beside registers that its data reach late, gets the leaf halfway
+        # between them, so that neither wire loses its sharp edge
+        set dbu [$block getDbUnitsPerMicron]
+        set gate_box [$gate getBBox]
+        set pin_box [[$macro findITerm clk$port] getBBox]
+        set distance [expr {(abs([$gate_box xMin] - [$pin_box xMin]) + abs([$gate_box yMin] - [$pin_box yMin])) / double($dbu)}]
+        set location [beside_pin $macro clk$port]
+        if {$distance > $::env(LEAF_MIDPOINT_DISTANCE)} {
+            set location [list [expr {([$gate_box xMin] + [lindex $location 0] * $dbu) / 2.0 / $dbu}] \
+                [expr {([$gate_box yMin] + [lindex $location 1] * $dbu) / 2.0 / $dbu}]]
+            puts "leaf of $wrapper port $port halfway to its gate, [format %.0f $distance] um from the macro"
+        }
+        set leaf [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins -location $location \
             -buffer_name ${wrapper}_clock_leaf$port -net_name ${wrapper}_clock_leaf$port]
         set_dont_touch $leaf
         set_dont_touch [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]
