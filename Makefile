@@ -47,9 +47,9 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan_map.tcl flow/sca
 	flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl flow/supply_checks.tcl flow/pins.tcl flow/constraint_checks.tcl
 PLACE_INPUTS := flow/config.mk flow/pins.tcl flow/release_channels.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/constraint_checks.tcl flow/supply_checks.tcl
 PLACED_DEF := $(RESULTS)/3_place.def
-CTS_INPUTS := flow/config.mk flow/macro_pins.tcl flow/clock_leaves.tcl flow/cts_repair.tcl flow/host_latency.tcl $(FLOW_SDC)
+CTS_INPUTS := flow/config.mk $(ESTIMATES_TCL) flow/macro_pins.tcl flow/clock_leaves.tcl flow/cts_repair.tcl flow/host_latency.tcl $(FLOW_SDC)
 GRT_INPUTS := flow/config.mk flow/macro_pins.tcl flow/global_route.tcl flow/antennas.tcl
-ROUTE_INPUTS := flow/config.mk
+ROUTE_INPUTS := flow/config.mk $(ROUTE_TCL)
 FINISH_INPUTS := flow/config.mk flow/gds_pins.py
 FINAL_GDS := $(BUILD)/final/rfseq.gds
 
@@ -76,7 +76,8 @@ endef
 
 .PHONY: all ci function synth floorplan place cts grt route finish handoff equivalence equivalence-synth early \
 	check-floorplan check-clocks check-clocks-fails power-sources picture scan-shift four-state hold-buffers \
-	hold-buffers-cts check-floorplan-routed check-clocks-routed test-checks signoff FORCE
+	hold-buffers-cts check-floorplan-routed check-clocks-routed test-checks signoff eco eco-changes hold-buffers-eco \
+	check-clocks-qual equivalence-eco FORCE
 all: handoff
 
 # the landing checks: sources and bench, the flow through global placement and what holds it
@@ -181,20 +182,19 @@ CORNER_RC_ss_100C_1v60 := max
 CORNER_RC_tt_025C_1v80 := nom
 CORNER_RC_ff_n40C_1v95 := min
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_FILES := $(HANDOFF)/rfseq.gds $(HANDOFF)/rfseq.lef $(HANDOFF)/rfseq.v $(HANDOFF)/rfseq.def \
+HANDOFF_FILES := $(HANDOFF)/rfseq.gds $(HANDOFF)/rfseq.lef $(HANDOFF)/rfseq.v $(HANDOFF)/rfseq.def $(HANDOFF)/rfseq.odb \
 	$(HANDOFF)/rfseq_func.sdc $(HANDOFF)/rfseq_shift.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rfseq_$(corner).lib $(HANDOFF)/rfseq_$(corner).spef)
-
-handoff: $(HANDOFF_FILES)
 
 $(HANDOFF)/rfseq.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/rfseq.v $(HANDOFF)/rfseq.def &: $(FINAL_GDS)
+$(HANDOFF)/rfseq.v $(HANDOFF)/rfseq.def $(HANDOFF)/rfseq.odb &: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $(RESULTS)/6_final.v $(HANDOFF)/rfseq.v
 	cp $(RESULTS)/6_final.def $(HANDOFF)/rfseq.def
+	cp $(RESULTS)/6_final.odb $(HANDOFF)/rfseq.odb
 
 $(HANDOFF)/rfseq_%.sdc: constraints/rfseq_%.sdc
 	@mkdir -p $(@D)
@@ -213,6 +213,94 @@ $(HANDOFF)/rfseq_%.lib $(HANDOFF)/rfseq_%.spef: $(FINAL_GDS) $(HANDOFF)/views.sd
 		$(if $(filter ss_100C_1v60,$*),ABSTRACT=$(HANDOFF)/rfseq.lef) \
 		$(LAYOUT_RUN) flow/views.tcl > $(HANDOFF)/views_$*.log 2>&1 || { tail -20 $(HANDOFF)/views_$*.log; exit 1; }
 	$(call check_logs,$(HANDOFF)/views_$*.log)
+
+# qualification revision: a timing ECO on the routed base. The first pass repairs transition and setup at the
+# slow corner, the second hold at the fast one; each routes and extracts its own rounds.
+ECO := build/eco
+ECO_FINAL := $(ECO)/final
+ECO_RESULTS := $(ORFS_WORK)/results/sky130hd/rfseq/qual
+ECO_GDS := $(ECO_FINAL)/rfseq.gds
+ECO_INPUTS := eco/eco.tcl $(ECO_REPAIR) constraints/rfseq_func.sdc constraints/rfseq_qual_func.sdc
+ECO_COUNTS := $(ECO_FINAL)/touched_instances.tsv
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+FILL_MASTERS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# $(1) pass, $(2) start database, $(3) corner, $(4) rules, $(5) hold margin, $(6) further repair options
+define eco_pass
+	@mkdir -p $(ECO)/$(1)
+	START_DATABASE=$(2) OUT_DIR=$(ECO)/$(1) QUAL_SDC=constraints/rfseq_qual_func.sdc \
+		CORNER_LIBS='$(SC_DIR)/lib/sky130_fd_sc_hd__$(3).lib $(SRAM_LIB)' RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(4).calibre \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FILL_CELLS='$(FILL_MASTERS)' ECO_ROUNDS=3 SETUP_MARGIN=0.1 \
+		HOLD_MARGIN=$(5) ECO_ARGS='$(6)' ECO_REPAIR=$(ECO_REPAIR) ESTIMATES_TCL=$(ESTIMATES_TCL) NUM_CORES=$(NUM_CORES) \
+		$(LAYOUT_RUN) eco/eco.tcl > $(ECO)/$(1)/eco.log 2>&1 || { tail -20 $(ECO)/$(1)/eco.log; exit 1; }
+	$(call check_logs,$(ECO)/$(1)/eco.log)
+endef
+
+eco: $(ECO_GDS)
+
+$(STAMPS)/eco.sum: FORCE | $(FINAL_GDS)
+	$(call stamp,$(FINAL_ODB) $(ECO_INPUTS) tools/flow.mk,$(MAKEOVERRIDES))
+
+$(ECO_GDS): $(STAMPS)/eco.sum
+	rm -rf $(ECO) $(ECO_RESULTS) $(ORFS_WORK)/logs/sky130hd/rfseq/qual
+	mkdir -p $(ECO_FINAL) $(ECO_RESULTS) $(ORFS_WORK)/logs/sky130hd/rfseq/qual
+	$(call start_clock,eco)
+	$(call eco_pass,slow,$(FINAL_ODB),ss_100C_1v60,max,0.0,)
+	$(call eco_pass,fast,$(ECO)/slow/6_final.odb,ff_n40C_1v95,min,0.02,-skip_design)
+	cp $(ECO)/fast/6_final.odb $(ECO)/fast/6_final.def $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=qual do-gds
+	$(call stop_clock,eco)
+	python3 flow/gds_pins.py --in $(ECO_RESULTS)/6_final.gds --out $@
+	cp $(ECO)/fast/6_final.odb $(ECO)/fast/6_final.def $(ECO)/fast/6_final.v $(ECO_FINAL)/
+
+# instances touched by the ECO, macros and supply wiring against the base, and the hold buffer share
+eco-changes: $(ECO_GDS)
+	python3 scripts/check_eco_changes.py --base $(BUILD)/final/6_final.def --eco $(ECO_FINAL)/6_final.def \
+		--lef $(CELL_LEF) --lef $(SRAM_LEF) --counts $(ECO_COUNTS)
+
+hold-buffers-eco: $(ECO_GDS)
+	python3 scripts/check_hold_buffers.py --def $(ECO_FINAL)/6_final.def --lef $(CELL_LEF) --lef $(SRAM_LEF)
+
+# the qualification revision's views, written alike; its SDC files carry the base's lines with their own after
+HANDOFF_QUAL := $(HANDOFF)/qual
+HANDOFF_QUAL_FILES := $(HANDOFF_QUAL)/rfseq.gds $(HANDOFF_QUAL)/rfseq.lef $(HANDOFF_QUAL)/rfseq.v $(HANDOFF_QUAL)/rfseq.def \
+	$(HANDOFF_QUAL)/rfseq.odb $(HANDOFF_QUAL)/rfseq_qual_func.sdc $(HANDOFF_QUAL)/rfseq_qual_shift.sdc \
+	$(HANDOFF_QUAL)/touched_instances.tsv \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_QUAL)/rfseq_$(corner).lib $(HANDOFF_QUAL)/rfseq_$(corner).spef)
+
+$(HANDOFF_QUAL)/rfseq.gds: $(ECO_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_QUAL)/rfseq.v $(HANDOFF_QUAL)/rfseq.def $(HANDOFF_QUAL)/rfseq.odb &: $(ECO_GDS)
+	@mkdir -p $(@D)
+	cp $(ECO_FINAL)/6_final.v $(HANDOFF_QUAL)/rfseq.v
+	cp $(ECO_FINAL)/6_final.def $(HANDOFF_QUAL)/rfseq.def
+	cp $(ECO_FINAL)/6_final.odb $(HANDOFF_QUAL)/rfseq.odb
+
+$(HANDOFF_QUAL)/touched_instances.tsv: $(ECO_GDS)
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory eco-changes
+	cp $(ECO_COUNTS) $@
+
+$(HANDOFF_QUAL)/rfseq_qual_%.sdc: constraints/rfseq_%.sdc constraints/rfseq_qual_%.sdc
+	@mkdir -p $(@D)
+	{ cat constraints/rfseq_$*.sdc; grep -v '^source \[file join' constraints/rfseq_qual_$*.sdc; } > $@
+
+$(HANDOFF_QUAL)/views.sdc: $(HANDOFF_QUAL)/rfseq_qual_func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_QUAL)/rfseq.lef: $(HANDOFF_QUAL)/rfseq_ss_100C_1v60.lib
+
+$(HANDOFF_QUAL)/rfseq_%.lib $(HANDOFF_QUAL)/rfseq_%.spef: $(ECO_GDS) $(HANDOFF_QUAL)/views.sdc flow/views.tcl
+	DATABASE=$(ECO_FINAL)/6_final.odb CORNER=$* VIEWS_SDC=$(HANDOFF_QUAL)/views.sdc OUT_DIR=$(HANDOFF_QUAL) \
+		CORNER_LIBS='$(SC_DIR)/lib/sky130_fd_sc_hd__$*.lib $(SRAM_LIB)' \
+		RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(CORNER_RC_$*).calibre \
+		$(if $(filter ss_100C_1v60,$*),ABSTRACT=$(HANDOFF_QUAL)/rfseq.lef) \
+		$(LAYOUT_RUN) flow/views.tcl > $(HANDOFF_QUAL)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_QUAL)/views_$*.log; exit 1; }
+	$(call check_logs,$(HANDOFF_QUAL)/views_$*.log)
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_QUAL_FILES)
 
 # the feed points of [power] in the sign-off configuration, from the final DEF
 power-sources:
@@ -297,16 +385,32 @@ check-floorplan-routed: $(FINAL_GDS)
 check-clocks-routed: $(HANDOFF)/rfseq_ss_100C_1v60.spef
 	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$<
 
+$(CHECKS)/scan_eco/netlist.v: $(ECO_GDS)
+	@mkdir -p $(@D)
+	cp $(ECO_FINAL)/6_final.v $@
+
+check-clocks-qual: $(HANDOFF_QUAL)/rfseq_ss_100C_1v60.spef
+	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(ECO_FINAL)/6_final.def CLOCK_SPEF=$<
+
+equivalence-eco: $(ECO_GDS)
+	$(call equivalence_check,$(BUILD)/equivalence/eco,$(ECO_FINAL)/6_final.v,$(SYNTH_DIR)/stages)
+
 # each own check on its committed bad input
 test-checks:
 	python3 -m pytest -q tests
 
-# the whole sign-off of the routed block, then every own check; all run, and any miss fails the target
-signoff: handoff $(CHECKS)/scan_routed/netlist.v
+# the whole sign-off of each revision, then every own check on it; all run, and any miss fails the target
+QUAL_CONFIG ?= signoff/rfseq_qual.toml
+signoff: handoff $(CHECKS)/scan_routed/netlist.v $(CHECKS)/scan_eco/netlist.v
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
-	for check in check-floorplan-routed hold-buffers check-clocks-routed four-state; do \
+	for check in check-floorplan-routed hold-buffers check-clocks-routed four-state equivalence; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(call scan_shift,$(CHECKS)/scan_routed/run,$(CHECKS)/scan_routed/netlist.v,$(LOGS)/3_1_place_gp_skip_io.log) || status=1; \
+	signoff run $(QUAL_CONFIG) -j $(NUM_CORES) || status=1; \
+	for check in eco-changes hold-buffers-eco check-clocks-qual equivalence-eco; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(call scan_shift,$(CHECKS)/scan_eco/run,$(CHECKS)/scan_eco/netlist.v,$(LOGS)/3_1_place_gp_skip_io.log) || status=1; \
 	exit $$status
