@@ -230,7 +230,7 @@ define eco_pass
 	@mkdir -p $(ECO)/$(1)
 	START_DATABASE=$(2) OUT_DIR=$(ECO)/$(1) QUAL_SDC=constraints/rfseq_qual_func.sdc \
 		CORNER_LIBS='$(SC_DIR)/lib/sky130_fd_sc_hd__$(3).lib $(SRAM_LIB)' RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(4).calibre \
-		PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FILL_CELLS='$(FILL_MASTERS)' ECO_ROUNDS=3 SETUP_MARGIN=0.1 \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FILL_CELLS='$(FILL_MASTERS)' ECO_ROUNDS=6 SETUP_MARGIN=0.1 REPAIR_TRANSITION=0.85 \
 		HOLD_MARGIN=$(5) ECO_ARGS='$(6)' ECO_REPAIR=$(ECO_REPAIR) ESTIMATES_TCL=$(ESTIMATES_TCL) NUM_CORES=$(NUM_CORES) \
 		$(LAYOUT_RUN) eco/eco.tcl > $(ECO)/$(1)/eco.log 2>&1 || { tail -20 $(ECO)/$(1)/eco.log; exit 1; }
 	$(call check_logs,$(ECO)/$(1)/eco.log)
@@ -401,14 +401,15 @@ test-checks:
 
 # the whole sign-off of each revision, then every own check on it; all run, and any miss fails the target
 QUAL_CONFIG ?= signoff/rfseq_qual.toml
+SIGNOFF_ARGS ?=
 signoff: handoff $(CHECKS)/scan_routed/netlist.v $(CHECKS)/scan_eco/netlist.v
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	for check in check-floorplan-routed hold-buffers check-clocks-routed four-state equivalence; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(call scan_shift,$(CHECKS)/scan_routed/run,$(CHECKS)/scan_routed/netlist.v,$(LOGS)/3_1_place_gp_skip_io.log) || status=1; \
-	signoff run $(QUAL_CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(QUAL_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	for check in eco-changes hold-buffers-eco check-clocks-qual equivalence-eco; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -4,6 +4,40 @@ Integration notes
 rfseq is delivered as a hard block with its own power grid on met4 and
 met5. This page lists what the chip must provide and what it receives.
 
+Revisions
+---------
+
+Two revisions of the block are delivered. The base revision goes into
+the engineering samples. The qualification revision is the same layout
+after a timing ECO: its logic, clock tree, macros, pins, pin order,
+outline and supply wiring are the base's, and the ECO only resized,
+added or moved standard cells on signal nets (the hand-off's
+touched_instances.tsv gives the count by kind). The two revisions differ
+in their timing limits alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - base
+     - qualification
+   * - hold uncertainty, within a clock
+     - 0.04 ns
+     - 0.06 ns
+   * - hold uncertainty, between core_clk and host_clk (skew of the clock
+       ports included)
+     - 0.29 ns
+     - 0.31 ns
+   * - core-net transition
+     - 1.5 ns
+     - 1.0 ns
+   * - setup uncertainty, clocks, port budgets, IR drop
+     - as in the specification
+     - the same
+
+Either revision drops into the same place on the chip. Pins, clock
+ports, resets, supplies and the notes below hold for both.
+
 Clocks and resets
 -----------------
 
@@ -128,6 +162,19 @@ raise it. The block's sign-off does not run the density rules.
 Hand-off views
 --------------
 
-``make`` builds the routed database, the GDS, the LEF abstract, Liberty
-views for each corner, the netlist, the SPEF for each corner and the SDC
-for each mode.
+``make`` builds the views of the base revision under build/handoff and
+those of the qualification revision under build/handoff/qual: the
+layout tool's database and its DEF, the GDS, the LEF abstract, Liberty
+for each corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), the netlist,
+the SPEF for each corner and the SDC of each mode (func and shift). The
+qualification SDC files carry the base's lines followed by their own.
+
+Each Liberty view is written in a session of its own with only its
+corner loaded, from the functional SDC without its set_driving_cell
+lines, so that the parent's drivers are not counted twice, and from the
+SPEF extracted in that session (maximum RC at the slow corner, nominal at
+the typical, minimum at the fast). The clock's source latency is set to
+zero, so the views carry the tree's own insertion delay from clk and
+host_clk. The SRAM macros have a typical view only, so paths through
+them are estimates at the other corners, with twice the cells' derate on
+the macros' own delays.

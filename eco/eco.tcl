@@ -7,6 +7,14 @@ foreach lib $::env(CORNER_LIBS) {
 set ::clock_tree_built 1
 read_sdc $::env(QUAL_SDC)
 set_propagated_clock [all_clocks]
+
+# test_mode is held in both modes, so a repair would leave the nets behind it alone, although the
+# sign-off holds them to the transition limit too
+unset_case_analysis [get_ports test_mode]
+
+# the repair aims 15% under the transition limit, because the sign-off reads some nets from the macros'
+# outputs up to 13% slower than the repair does
+set_max_transition $::env(REPAIR_TRANSITION) [current_design]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ESTIMATES_TCL)
 set block [ord::get_db_block]

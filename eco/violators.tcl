@@ -81,7 +81,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
     lappend ends [list [get_property $path slack] [get_full_name [$path pin]] \
         [get_name [get_property $path startpoint_clock]] [get_name [get_property $path endpoint_clock]]]
 }
-puts $report [format "worst setup slack %.3f ns, worst hold slack %.3f ns" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+puts $report [format "worst setup slack %.3f ns, worst hold slack %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 puts $report "hold ends under zero: [llength $ends]"
 foreach end [lsort -real -index 0 $ends] {
     puts $report [format "%8.3f  %-60s %s to %s" {*}$end]
