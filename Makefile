@@ -77,7 +77,7 @@ endef
 .PHONY: all ci function synth floorplan place cts grt route finish handoff equivalence equivalence-synth early \
 	check-floorplan check-clocks check-clocks-fails power-sources picture scan-shift four-state hold-buffers \
 	hold-buffers-cts check-floorplan-routed check-clocks-routed test-checks signoff eco eco-changes hold-buffers-eco \
-	check-clocks-qual equivalence-eco FORCE
+	check-clocks-qual equivalence-eco scan-shift-routed scan-shift-eco FORCE
 all: handoff
 
 # the landing checks: sources and bench, the flow through global placement and what holds it
@@ -403,15 +403,20 @@ test-checks:
 QUAL_CONFIG ?= signoff/rfseq_qual.toml
 SIGNOFF_ARGS ?=
 signoff: handoff $(CHECKS)/scan_routed/netlist.v $(CHECKS)/scan_eco/netlist.v
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan-routed hold-buffers check-clocks-routed four-state equivalence; do \
-		$(MAKE) --no-print-directory $$check || status=1; \
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
+	for check in check-floorplan-routed hold-buffers check-clocks-routed four-state equivalence scan-shift-routed; do \
+		$(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
-	$(call scan_shift,$(CHECKS)/scan_routed/run,$(CHECKS)/scan_routed/netlist.v,$(LOGS)/3_1_place_gp_skip_io.log) || status=1; \
-	signoff run $(QUAL_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	for check in eco-changes hold-buffers-eco check-clocks-qual equivalence-eco; do \
-		$(MAKE) --no-print-directory $$check || status=1; \
+	signoff run $(QUAL_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
+	for check in eco-changes hold-buffers-eco check-clocks-qual equivalence-eco scan-shift-eco; do \
+		$(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
-	$(call scan_shift,$(CHECKS)/scan_eco/run,$(CHECKS)/scan_eco/netlist.v,$(LOGS)/3_1_place_gp_skip_io.log) || status=1; \
-	exit $$status
+	if [ $$failed -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed"; fi; \
+	exit $$failed
+
+scan-shift-routed: $(CHECKS)/scan_routed/netlist.v
+	$(call scan_shift,$(CHECKS)/scan_routed/run,$<,$(LOGS)/3_1_place_gp_skip_io.log)
+
+scan-shift-eco: $(CHECKS)/scan_eco/netlist.v
+	$(call scan_shift,$(CHECKS)/scan_eco/run,$<,$(LOGS)/3_1_place_gp_skip_io.log)
