@@ -231,7 +231,7 @@ define eco_pass
 	START_DATABASE=$(2) OUT_DIR=$(ECO)/$(1) QUAL_SDC=constraints/rfseq_qual_func.sdc \
 		CORNER_LIBS='$(SC_DIR)/lib/sky130_fd_sc_hd__$(3).lib $(SRAM_LIB)' RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(4).calibre \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FILL_CELLS='$(FILL_MASTERS)' ECO_ROUNDS=6 SETUP_MARGIN=0.1 REPAIR_TRANSITION=0.85 \
-		HOLD_MARGIN=$(5) ECO_ARGS='$(6)' ECO_REPAIR=$(ECO_REPAIR) ESTIMATES_TCL=$(ESTIMATES_TCL) NUM_CORES=$(NUM_CORES) \
+		HOLD_MARGIN=$(5) ECO_ARGS='$(6)' ECO_REPAIR=$(ECO_REPAIR) ESTIMATES_TCL=$(ESTIMATES_TCL) DONT_USE_CELLS='$(SYNTH_DONT_USE)' NUM_CORES=$(NUM_CORES) \
 		$(LAYOUT_RUN) eco/eco.tcl > $(ECO)/$(1)/eco.log 2>&1 || { tail -20 $(ECO)/$(1)/eco.log; exit 1; }
 	$(call check_logs,$(ECO)/$(1)/eco.log)
 endef

@@ -17,6 +17,7 @@ unset_case_analysis [get_ports test_mode]
 set_max_transition $::env(REPAIR_TRANSITION) [current_design]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ESTIMATES_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # frozen: every cell and net of the clock network, the macros and the taps; the supply wiring is
