@@ -61,7 +61,10 @@ block's north and south edges. The chip grid must connect to them there.
 The block's own static drop, from those pins to the farthest cell, is held
 within its share of the chip's 3% budget per rail, and the chip grid above
 must keep its drop down to the block's pins within the rest. The
-figures are in the sign-off record.
+sign-off computed the static drop with the supply fed only at those strap
+ends (222 points on vccd1 and 224 on vssd1), the workload's power and
+5 mW for each macro: 1.41% (25.4 mV) on the worse rail in either
+revision.
 
 Pins and neighbours
 -------------------

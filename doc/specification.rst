@@ -540,3 +540,19 @@ the routed layout showed no check that called for an RTL change. TAPS is
 6. From then on an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and the coverage check (90% of lines and
 branches) runs in CI beside the mutant check.
+
+Revisions and release
+---------------------
+
+The base revision ships as engineering samples. The qualification
+revision is a timing ECO on the routed base database with a hold
+uncertainty of 0.06 ns (0.31 ns between core_clk and host_clk, the port
+skew included) and a core-net transition limit of 1.0 ns. Its setup
+uncertainty, clocks, port budgets, IR drop and every other limit are the
+base's. The ECO may add, resize or move at most 3% of the base's placed
+instances, keeps the logic, clock tree, macros, pins and grid, and must
+leave setup slack at the slow corner at or above zero in both modes.
+
+Release 1.0 is commit 1bdf5fb. Both revisions passed the whole sign-off
+with the release bars and every own check from a clean checkout of that
+commit.

@@ -78,11 +78,18 @@ Attempts
        out on extracted wires, signal nets repaired after it
      - 0.494
      - 0.965
+     - spread and slew met, but LVS found five clock buffers shorted: the evening had swapped them
+       to sky130_fd_sc_hd__probe_p_8, which carries metal on every layer, because the detailed route
+       step bars no cells
+   * - the same, with the platform's don't-use cells barred before the evening
+     - 0.417
+     - 0.965
      - adopted
 
 The adopted tree (``flow/clock_leaves.tcl``, ``tools/estimates.tcl``, ``tools/route_clock.tcl``) is
 built on estimates that follow extraction, and each SRAM port keeps one leaf, which now stands halfway
 to a capture gate that lies more than 800 um from its macro, so that both of its wires keep a sharp
 edge. After detailed routing the tree is evened out on extracted wires, and the signal nets into gates
-that moved are repaired and routed again. The capture gates lie far from their macros because their 32
+that moved are repaired and routed again. The platform's don't-use cells are barred in that step, as
+in every other. The capture gates lie far from their macros because their 32
 registers are placed next to the fetchers that take the data, which the half-cycle read allows.

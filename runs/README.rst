@@ -100,3 +100,30 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 0 (DRC, router), LVS clean, no antenna
      - 410,801
      - 48.87%
+   * - 08_clock_spread (sign-off: slack, electrical)
+     - GDS
+     - 0.554 (func), 3.836 (shift)
+     - 0
+     - 0.059 (func and shift)
+     - not recorded
+     - 0 (router)
+     - 403,133
+     - 48.76%
+   * - 09_base_closure (sign-off, whole run with the release bars)
+     - GDS
+     - 0.554 (func), 3.836 (shift)
+     - 0
+     - 0.059 (func and shift)
+     - not recorded
+     - 0 (DRC, router), LVS clean, no antenna
+     - 403,133
+     - 48.76%
+   * - 10_qualification_eco (sign-off, whole run with the release bars)
+     - GDS after the ECO
+     - 0.553 (func), 3.836 (shift)
+     - 0
+     - 0.040 with 0.06 ns uncertainty (func and shift)
+     - not recorded
+     - 0 (DRC, router), LVS clean, no antenna
+     - 404,269
+     - 48.78%
