@@ -77,7 +77,7 @@ endef
 .PHONY: all ci function synth floorplan place cts grt route finish handoff equivalence equivalence-synth early \
 	check-floorplan check-clocks check-clocks-fails power-sources picture scan-shift four-state hold-buffers \
 	hold-buffers-cts check-floorplan-routed check-clocks-routed test-checks signoff eco eco-changes hold-buffers-eco \
-	check-clocks-qual equivalence-eco scan-shift-routed scan-shift-eco FORCE
+	check-clocks-qual equivalence-eco scan-shift-routed scan-shift-eco sram-activity FORCE
 all: handoff
 
 # the landing checks: sources and bench, the flow through global placement and what holds it
@@ -394,6 +394,14 @@ check-clocks-qual: $(HANDOFF_QUAL)/rfseq_ss_100C_1v60.spef
 
 equivalence-eco: $(ECO_GDS)
 	$(call equivalence_check,$(BUILD)/equivalence/eco,$(ECO_FINAL)/6_final.v,$(SYNTH_DIR)/stages)
+
+# clocked cycles of each SRAM port under the gating rule, counted in the bench's workload run on the RTL
+# (runs/11_sram_clock_gating.rst)
+sram-activity:
+	rm -rf $(BUILD)/sram_activity && mkdir -p $(BUILD)/sram_activity && ln -s $(CURDIR)/tests $(BUILD)/sram_activity/tests
+	cd $(BUILD)/sram_activity && $(SIM) $(SIM_MODELS) $(addprefix $(CURDIR)/,$(RTL_FILES)) $(CURDIR)/tb/rfseq_tb.sv \
+		$(CURDIR)/tb/sram_activity.sv --top rfseq_tb +test=workload > sim.log 2>&1; \
+	status=$$?; grep -E '^(BENCH|ACTIVITY)' sim.log; test $$status -eq 0 && grep -q '^BENCH PASS' sim.log
 
 # each own check on its committed bad input
 test-checks:

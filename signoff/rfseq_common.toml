@@ -207,3 +207,10 @@ reason = "host_rst_n is asynchronous at the pin and is released through the host
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register and memory word is 32 bits wide, so bits 1:0 of the byte address are ignored, as the interface description states"
+
+# release 1.1: the whole block's power at the workload with every SRAM port clock gated; the sum of
+# release 1.0's power outside the macros (21.7 mW), the gated ports (0.80 mW, from their clocked cycles
+# in the workload run) and the new gates (0.05 mW), plus 20% (runs/11_sram_clock_gating.rst)
+[[goal]]
+figure = "power_mw"
+max = 27.06
