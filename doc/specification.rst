@@ -82,7 +82,9 @@ never disturbs the stored contents.
 Modes are ``func`` and ``shift``. In ``shift`` scan_en and test_mode are 1
 by case analysis, in ``func`` both are 0. test_mode takes every reset
 synchronizer output from its raw pin, turns every clock gate on through its
-test enable, and holds every SRAM chip select inactive.
+test enable (the SRAM ports' gates included, so the macro clocks run), and
+holds every SRAM chip select inactive, so no macro is read or written in
+shift.
 
 Frames and the timebase
 -----------------------
@@ -183,6 +185,43 @@ bits 31:16, both signed Q1.15.
 The descriptor table exists because a record with its waveform address and
 length would need 48 + 11 + 11 + 5 + 8 + 1 + 1 = 85 bits, more than two
 words.
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+From release 1.1 each port of each macro gets its clock through a clock
+gate of its own in the SRAM wrapper (sky130_fd_sc_hd__sdlclkp behind the
+project's clock-gate wrapper). The select, write enable, mask, address and
+data pins are driven as before.
+
+The macro registers its chip select on the rising edge of the port's clock
+and drives the word line and sense enable from the inverted clock ANDed
+with that registered select. A gated clock rests low, so a clock that
+stopped right after a selected edge would leave that row's word line on
+until the port's next rising edge, and a host write through the other port
+could then meet a read of the same row. The rule is therefore:
+
+* a port's gate is enabled in every cycle in which the port is selected,
+* in the cycle after each such cycle,
+* and in every cycle in which the core reset is asserted,
+
+so that every selected rising edge at a macro's clock pin is followed by a
+rising edge that registers an inactive select before the clock stops. Port
+0 keeps a register of its own select (read or write) for the second cycle;
+port 1 uses its read-in-flight register. The gates' enables are registered
+or decoded from registers of core_clk, and each must meet the gate's setup
+check at its clock pin at the slow corner.
+
+Under test_mode every gate is on through its test enable, so both clocks
+of every macro run on every edge, while both chip selects are held
+inactive. In scan shift (mode ``shift``, test_mode 1) the macros are
+therefore clocked and neither read nor written, and the scan flops of the
+gating logic shift freely without reaching a macro.
+
+A port's clock is needed on about one cycle in a hundred at the workload
+(the playback ports of the banks on 1.1% to 1.8% of cycles, the host ports
+on 0.3% to 0.8%), so the gates remove nearly all of the macros' clock
+power. The estimate and the measured power are in the run records.
 
 Event engine
 ------------
@@ -495,9 +534,11 @@ Clock tree and scan
 -------------------
 
 One core tree runs from clk on the west edge along the band. Each SRAM
-port has a leaf buffer of its own that drives the port's clock pin and
-the clock gate of the wrapper's output register for that port, so skew
-does not eat into the half-cycle read. The leaf stands beside the clock
+port has a leaf buffer of its own that drives the clock gate of the port's
+clock pin and the clock gate of the wrapper's output register for that
+port, so skew does not eat into the half-cycle read. The port's gate
+stands beside the macro's clock pin, so the gated wire is a few microns
+long and carries no tree. The leaf stands beside the clock
 pin, or halfway to the gate where the gate lies more than 800 um from
 the macro, so that neither wire loses its edge. A single leaf for both
 ports of a macro was tried and gave 0.8 to 1.7 ns of slew at the far
@@ -516,7 +557,7 @@ the tree.
 
 The tree is held to three limits, which the project's clock report
 checks after the tree and on the routed layout: no SRAM output register
-is clocked before its macro's clock pin, the mean latencies of the two
+is clocked before its macro's clock pin (from release 1.1 the gated pin), the mean latencies of the two
 trees at the registers where the domains meet differ by at most 0.25 ns
 (the skew allowed between the clock ports), and each clock spreads by at
 most 0.5 ns over its registers (the allowance that sign-off gives port
@@ -540,6 +581,15 @@ the routed layout showed no check that called for an RTL change. TAPS is
 6. From then on an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and the coverage check (90% of lines and
 branches) runs in CI beside the mutant check.
+
+Release 1.1 changes the RTL after the freeze, for one reason from a
+sign-off report: the power report of release 1.0 gave 116.1 mW at the
+workload, 94.4 mW of it in the macros, whose ports were clocked on every
+cycle (9.4 mW a macro, above the 5 mW a macro that the IR analysis
+assumes). The change gates each SRAM port's clock (section SRAM clock
+gating) and touches only the SRAM wrapper. The function, the cycle timing
+at every port and the testbench are unchanged. The RTL is frozen again at
+the commit that makes this change, FREEZE_COMMIT.
 
 Revisions and release
 ---------------------

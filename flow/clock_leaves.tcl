@@ -1,6 +1,7 @@
-# each port of each SRAM gets a leaf of its own, which drives the macro's clock pin of that port and the
-# capture gate of its output registers; the tree builder keeps it and balances behind it, so the output
-# registers never clock before the macro and skew cannot eat the half-cycle read
+# each port of each SRAM gets a leaf of its own, which drives the clock gate of that port's macro clock pin
+# and the capture gate of its output registers; the tree builder keeps it and balances behind it, so the
+# output registers never clock before the macro and skew cannot eat the half-cycle read. The macro's gate
+# stands beside the clock pin, so that the gated wire is short and carries no tree.
 source [file join [file dirname [info script]] macro_pins.tcl]
 
 # the tree is built on estimates that follow the slow corner's extraction
@@ -10,6 +11,8 @@ set block [ord::get_db_block]
 # the wrapper's sdlclkp_1 drives 32 registers: the tree is built with the strongest size, which later
 # repairs may size down
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+# the macro's gate drives one clock pin of 7 fF
+set macro_gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_2]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -28,11 +31,20 @@ foreach macro $macros {
             utl::error FLW 982 "no capture gate $wrapper.u_capture_gate$port"
         }
         $gate swapMaster $gate_master
-        set pins [get_pins [list [$macro getName]/clk$port [$gate getName]/CLK]]
-
-        # a gate placed far from its macro, beside registers that its data reach late, gets the leaf halfway
-        # between them, so that neither wire loses its sharp edge
+        set macro_gate [$block findInst $wrapper.u_macro_gate$port.u_cell]
+        if {$macro_gate eq "NULL"} {
+            utl::error FLW 983 "no macro clock gate $wrapper.u_macro_gate$port"
+        }
+        $macro_gate swapMaster $macro_gate_master
         set dbu [$block getDbUnitsPerMicron]
+        lassign [beside_pin $macro clk$port] gate_x gate_y
+        $macro_gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+        $macro_gate setPlacementStatus PLACED
+        set_dont_touch [get_nets -of_objects [get_pins $wrapper.u_macro_gate$port.u_cell/GCLK]]
+        set pins [get_pins [list [$macro_gate getName]/CLK [$gate getName]/CLK]]
+
+        # a capture gate placed far from its macro, beside registers that its data reach late, gets the leaf
+        # halfway between them, so that neither wire loses its sharp edge
         set gate_box [$gate getBBox]
         set pin_box [[$macro findITerm clk$port] getBBox]
         set distance [expr {(abs([$gate_box xMin] - [$pin_box xMin]) + abs([$gate_box yMin] - [$pin_box yMin])) / double($dbu)}]
@@ -48,4 +60,4 @@ foreach macro $macros {
         set_dont_touch [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]
     }
 }
-puts "clock leaves: [expr {2 * [llength $macros]}] for [llength $macros] macros"
+puts "clock leaves and macro clock gates: [expr {2 * [llength $macros]}] each for [llength $macros] macros"
