@@ -77,7 +77,7 @@ endef
 .PHONY: all ci function synth floorplan place cts grt route finish handoff equivalence equivalence-synth early \
 	check-floorplan check-clocks check-clocks-fails power-sources picture scan-shift four-state hold-buffers \
 	hold-buffers-cts check-floorplan-routed check-clocks-routed test-checks signoff eco eco-changes hold-buffers-eco \
-	check-clocks-qual equivalence-eco scan-shift-routed scan-shift-eco sram-activity FORCE
+	check-clocks-qual equivalence-eco scan-shift-routed scan-shift-eco sram-activity sram-gating sram-gating-fails gate-enables FORCE
 all: handoff
 
 # the landing checks: sources and bench, the flow through global placement and what holds it
@@ -403,6 +403,40 @@ sram-activity:
 		$(CURDIR)/tb/sram_activity.sv --top rfseq_tb +test=workload > sim.log 2>&1; \
 	status=$$?; grep -E '^(BENCH|ACTIVITY)' sim.log; test $$status -eq 0 && grep -q '^BENCH PASS' sim.log
 
+# the SRAM wrapper's clock gates alone, on the RTL and on a copy whose gates open in the selected cycle only
+SRAM_GATING_ARGS ?=
+SRAM_GATING_BAD := $(BUILD)/sram_gating_bad
+
+# $(1) work folder, $(2) folder of the wrapper's sources
+define sram_gating
+	rm -rf $(1) && mkdir -p $(1)
+	cd $(1) && $(SIM) $(SIM_MODELS) $(abspath $(2))/rfseq_clock_gate.sv $(abspath $(2))/rfseq_sram.sv \
+		$(CURDIR)/tb/sram_gating_tb.sv --top sram_gating_tb $(SRAM_GATING_ARGS) > sim.log 2>&1; echo $$? > status
+	grep -E '^(seed|port [01]:|resets|shift|writes|ERROR|SRAM GATING)' $(1)/sim.log
+endef
+
+sram-gating:
+	$(call sram_gating,$(BUILD)/sram_gating,rtl)
+	test $$(cat $(BUILD)/sram_gating/status) -eq 0 && grep -q '^SRAM GATING PASS' $(BUILD)/sram_gating/sim.log
+
+# passes only when the bench ran and caught a macro clock that stopped
+sram-gating-fails:
+	rm -rf $(SRAM_GATING_BAD) && mkdir -p $(SRAM_GATING_BAD)
+	cp -r rtl $(SRAM_GATING_BAD)/rtl
+	patch -p1 -d $(SRAM_GATING_BAD) -i $(CURDIR)/tests/cases/sram_gating/selected_cycle_only.patch
+	$(call sram_gating,$(SRAM_GATING_BAD)/run,$(SRAM_GATING_BAD)/rtl)
+	test $$(cat $(SRAM_GATING_BAD)/run/status) -ne 0 && grep -q '^SRAM GATING FAIL' $(SRAM_GATING_BAD)/run/sim.log && \
+		grep -q '^ERROR port [01] clock stopped' $(SRAM_GATING_BAD)/run/sim.log
+
+# setup of the SRAM ports' clock-gate enables on the placed layout, before the tree is built
+gate-enables: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)/gate_enables
+	LEF_FILES='$(LEF_FILES)' LIB_FILES='$(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)' \
+		DEF_FILE=$(PLACED_DEF) SDC_FILE=constraints/rfseq_func.sdc RC_FILE=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+		REPORT=$(BUILD)/gate_enables/report.txt openroad -no_init -exit scripts/gate_enable_paths.tcl \
+		> $(BUILD)/gate_enables/log.txt 2>&1 || { tail -20 $(BUILD)/gate_enables/log.txt; exit 1; }
+	cat $(BUILD)/gate_enables/report.txt
+
 # each own check on its committed bad input
 test-checks:
 	python3 -m pytest -q tests
@@ -413,7 +447,7 @@ SIGNOFF_ARGS ?=
 signoff: handoff $(CHECKS)/scan_routed/netlist.v $(CHECKS)/scan_eco/netlist.v
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
-	for check in check-floorplan-routed hold-buffers check-clocks-routed four-state equivalence scan-shift-routed; do \
+	for check in check-floorplan-routed hold-buffers check-clocks-routed four-state equivalence scan-shift-routed sram-gating gate-enables; do \
 		$(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	signoff run $(QUAL_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \

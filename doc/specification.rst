@@ -208,9 +208,14 @@ could then meet a read of the same row. The rule is therefore:
 so that every selected rising edge at a macro's clock pin is followed by a
 rising edge that registers an inactive select before the clock stops. Port
 0 keeps a register of its own select (read or write) for the second cycle;
-port 1 uses its read-in-flight register. The gates' enables are registered
-or decoded from registers of core_clk, and each must meet the gate's setup
-check at its clock pin at the slow corner.
+port 1 uses its read-in-flight register. Both registers are cleared by the
+core reset, which also clears every select's driver (the memory port's
+selects and the crossbar's bank selects), so no port is selected at the
+edge where a core reset ends and the rule needs no cycle after it there.
+The wrapper alone does not cover a select held active through the end of
+a core reset, and its unit bench shows that case failing. The gates'
+enables are registered or decoded from registers of core_clk, and each
+must meet the gate's setup check at its clock pin at the slow corner.
 
 Under test_mode every gate is on through its test enable, so both clocks
 of every macro run on every edge, while both chip selects are held

@@ -83,6 +83,17 @@ def test_four_state_fails_on_bvalid_without_reset(tmp_path):
     assert "XCHECK FAIL" in printed(output) and "bvalid x" in output, output[-3000:]
 
 
+# SRAM clock gating
+
+def test_sram_gating_passes_on_rtl_and_fails_with_selected_cycle_only():
+    status, output = make("sram-gating")
+    assert status == 0 and "SRAM GATING PASS" in printed(output), output[-3000:]
+
+    status, output = make("sram-gating-fails")
+    assert status == 0, output[-3000:]
+    assert "SRAM GATING FAIL" in output and "ERROR port 0 clock stopped" in output, output[-3000:]
+
+
 # hold buffer share
 
 def test_hold_buffers_fail_above_limit():
