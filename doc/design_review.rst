@@ -148,3 +148,44 @@ covers it.
        changes nothing. A gate closes after the channel's last filter-tail
        sample, and the marker lasts one frame.
      - overlap
+
+Release 1.1 gates each SRAM port's clock. The review of that change's plan
+found the two faults below, and both fixes were taken into the change before
+its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - G1
+     - A gate enabled only in the selected cycle stops the port's clock
+       right after a selected edge. The macro drives its word line from
+       the inverted clock ANDed with the registered select, and the gate
+       rests low, so the row stays open until the port's next edge. A host
+       write to the same row through the other port while SHADOW_BUSY is
+       clear is then a same-row write during a read. The bench, the
+       gate-level runs and equivalence act on clock edges only and would
+       not see it.
+     - high
+     - Each gate is enabled in a selected cycle, in the cycle after it and
+       throughout core reset, so every port registers an inactive select
+       before its clock stops; port 0 gets a register of its own select
+       for the write port.
+     - SRAM gating unit bench (make sram-gating) at the macro pins across
+       resets, shift and test_mode; seen failing with the selected cycle
+       alone (make sram-gating-fails)
+   * - G2
+     - A power goal set from the macros' estimate alone bounds 0.8 mW
+       while the block draws over 21 mW outside the macros, so every
+       layout would miss it by more than 20 mW.
+     - medium
+     - The goal bounds the whole block: release 1.0's power outside the
+       macros, the gated ports' estimate and the new gates, plus 20%
+       (27.06 mW), and at most 40 mW.
+     - the sign-off's goals check on power_mw in both revisions;
+       estimate in the run record on SRAM clock gating
