@@ -543,9 +543,13 @@ port has a leaf buffer of its own that drives the clock gate of the port's
 clock pin and the clock gate of the wrapper's output register for that
 port, so skew does not eat into the half-cycle read. The port's gate
 stands beside the macro's clock pin, so the gated wire is a few microns
-long and carries no tree. The leaf stands beside the clock
-pin, or halfway to the gate where the gate lies more than 800 um from
-the macro, so that neither wire loses its edge. A single leaf for both
+long and carries no tree. The leaf stands halfway between the port's
+gate and the capture gate, so that neither wire loses its edge. In
+release 1.0 the leaf stood beside the clock pin unless the capture gate
+lay more than 800 um away; with a gate ahead of the clock pin that left
+the capture registers of the host ports up to 0.25 ns behind the rest of
+the tree (core spread 0.553 ns routed), and halfway for every leaf gave
+0.275 ns (runs, SRAM clock gating). A single leaf for both
 ports of a macro was tried and gave 0.8 to 1.7 ns of slew at the far
 pin, because its wire runs round the macro. The host tree is small and
 is padded at its root to the core tree's mean latency at the registers

@@ -43,17 +43,13 @@ foreach macro $macros {
         set_dont_touch [get_nets -of_objects [get_pins $wrapper.u_macro_gate$port.u_cell/GCLK]]
         set pins [get_pins [list [$macro_gate getName]/CLK [$gate getName]/CLK]]
 
-        # a capture gate placed far from its macro, beside registers that its data reach late, gets the leaf
-        # halfway between them, so that neither wire loses its sharp edge
+        # the leaf stands halfway between the macro's gate and the capture gate, so that neither wire loses
+        # its sharp edge and the capture registers are not held back behind a long wire
         set gate_box [$gate getBBox]
-        set pin_box [[$macro findITerm clk$port] getBBox]
-        set distance [expr {(abs([$gate_box xMin] - [$pin_box xMin]) + abs([$gate_box yMin] - [$pin_box yMin])) / double($dbu)}]
-        set location [beside_pin $macro clk$port]
-        if {$distance > $::env(LEAF_MIDPOINT_DISTANCE)} {
-            set location [list [expr {([$gate_box xMin] + [lindex $location 0] * $dbu) / 2.0 / $dbu}] \
-                [expr {([$gate_box yMin] + [lindex $location 1] * $dbu) / 2.0 / $dbu}]]
-            puts "leaf of $wrapper port $port halfway to its gate, [format %.0f $distance] um from the macro"
-        }
+        set distance [expr {(abs([$gate_box xMin] - round($gate_x * $dbu)) + abs([$gate_box yMin] - round($gate_y * $dbu))) / double($dbu)}]
+        set location [list [expr {([$gate_box xMin] / double($dbu) + $gate_x) / 2.0}] \
+            [expr {([$gate_box yMin] / double($dbu) + $gate_y) / 2.0}]]
+        puts [format "leaf of %s port %d: %.0f um between the gates" $wrapper $port $distance]
         set leaf [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins -location $location \
             -buffer_name ${wrapper}_clock_leaf$port -net_name ${wrapper}_clock_leaf$port]
         set_dont_touch $leaf

@@ -52,8 +52,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 # clock tree: repair runs after the constraints are read again with the tree's latencies
 export TIMING_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_leaves.tcl
-# a capture gate further than this from its macro's clock pin, in microns, gets its leaf halfway to the macro
-export LEAF_MIDPOINT_DISTANCE = 800
 export MACRO_KEEPOUT = $(MACRO_PLACE_HALO)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl

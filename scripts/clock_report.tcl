@@ -97,6 +97,25 @@ dict for {clock value} $spread {
     judge $report "skew of $clock at its registers" $value $skew_limit
 }
 
+# the registers' clock pins behind a clock pin, through the buffers and inverters that the tree put there
+proc clock_sinks {driver} {
+    set sinks {}
+    set drivers [list $driver]
+    while {[llength $drivers]} {
+        set drivers [lassign $drivers pin]
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set lib_cell [get_lib_cells -of_objects $cell]
+            if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+                lappend drivers {*}[get_pins -of_objects $cell -filter "direction == output"]
+            } else {
+                lappend sinks $load
+            }
+        }
+    }
+    return $sinks
+}
+
 # each port of each SRAM against the registers behind its capture gate: how far a register clocks before
 # the macro's clock pin of that port
 foreach inst [$block getInsts] {
@@ -105,8 +124,7 @@ foreach inst [$block getInsts] {
     }
     foreach port {0 1} {
         set macro_latency [latency [get_pins [$inst getName]/clk$port]]
-        set gated [get_nets -of_objects [get_pins $wrapper.u_capture_gate$port.u_cell/GCLK]]
-        set registers [get_pins -of_objects $gated -filter "direction == input"]
+        set registers [clock_sinks [get_pins $wrapper.u_capture_gate$port.u_cell/GCLK]]
         if {![llength $registers]} {
             error "no output register found behind $wrapper.u_capture_gate$port"
         }
