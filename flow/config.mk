@@ -24,6 +24,8 @@ export POST_SYNTH_TCL = $(FLOW_DIR)/constraint_checks.tcl
 
 # floorplan: outline, macro rows and gaps, keep-out
 export OUTLINE_UTILIZATION = 48
+# the core's rows, frozen at RTL freeze from 48% of release 1.0's netlist (die 3053.0 x 2260.3 um)
+export CORE_ROWS = 823
 export MACRO_GAP = 60
 export OUTER_CHANNEL = 100
 export MACRO_PLACE_HALO = 10 10

@@ -45,6 +45,12 @@ set core_width [expr {4 * $macro_width + 5 * $::env(MACRO_GAP)}]
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set core_area [expr {($cell_area + $macro_area - $tap_share * $macro_keepout_area) / ($utilization - $tap_share)}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# the outline was frozen with the RTL: its rows stay, and the share that the netlist takes of them is printed
+if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
+    puts [format "outline: the netlist alone would take %d rows at %.0f%%; the frozen outline keeps %d" \
+        [expr {round($core_height / $row_height)}] [expr {$utilization * 100}] $::env(CORE_ROWS)]
+    set core_height [expr {$::env(CORE_ROWS) * $row_height}]
+}
 
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
