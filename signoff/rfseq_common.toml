@@ -214,3 +214,10 @@ reason = "every register and memory word is 32 bits wide, so bits 1:0 of the byt
 [[goal]]
 figure = "power_mw"
 max = 27.06
+
+# power_mw carries a fixed 5 mW for each macro from the limits' power.macro_mw, whatever its clocks do;
+# the same bound on the power that the cells and the macros' views give at the workload
+[[goal]]
+figure = "computed_power_mw"
+value = "internal_power_mw + switching_power_mw + leakage_power_mw"
+max = 27.06
