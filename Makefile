@@ -77,7 +77,8 @@ endef
 .PHONY: all ci function synth floorplan place cts grt route finish handoff equivalence equivalence-synth early \
 	check-floorplan check-clocks check-clocks-fails power-sources picture scan-shift four-state hold-buffers \
 	hold-buffers-cts check-floorplan-routed check-clocks-routed test-checks signoff eco eco-changes hold-buffers-eco \
-	check-clocks-qual equivalence-eco scan-shift-routed scan-shift-eco sram-activity sram-gating sram-gating-fails gate-enables FORCE
+	check-clocks-qual equivalence-eco scan-shift-routed scan-shift-eco sram-activity sram-gating sram-gating-fails gate-enables \
+	worst-paths worst-paths-qual eco-violators FORCE
 all: handoff
 
 # the landing checks: sources and bench, the flow through global placement and what holds it
@@ -261,6 +262,36 @@ eco-changes: $(ECO_GDS)
 hold-buffers-eco: $(ECO_GDS)
 	python3 scripts/check_hold_buffers.py --def $(ECO_FINAL)/6_final.def --lef $(CELL_LEF) --lef $(SRAM_LEF)
 
+# the ECO's starting list: nets over their transition limit, held nets included, and hold ends under zero,
+# on the routed base with the qualification SDC of each mode at the slow and the fast corner. The target
+# fails where a list cannot be made, never on its length. The ECO must repair every net on the slow corner's
+# lists, so a case analysis named in their case column must be lifted in its repair, and a clock net there
+# stops the ECO, because the clock network is frozen. It builds nothing, and % stands for the corner in
+# VIOLATORS_SPEF and VIOLATORS_LIBS and for the mode in VIOLATORS_SDC.
+VIOLATORS ?= build/eco_violators
+VIOLATORS_DEF ?= $(RESULTS)/6_final.def
+VIOLATORS_SPEF ?= $(HANDOFF)/rfseq_%.spef
+VIOLATORS_SDC ?= constraints/rfseq_qual_%.sdc
+VIOLATORS_LEFS ?= $(LEF_FILES)
+VIOLATORS_LIBS ?= $(SC_DIR)/lib/sky130_fd_sc_hd__%.lib $(SRAM_LIB)
+VIOLATORS_MODES ?= func shift
+VIOLATORS_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+
+# $(1) mode, $(2) corner
+define violators
+	LEF_FILES='$(VIOLATORS_LEFS)' LIB_FILES='$(subst %,$(2),$(VIOLATORS_LIBS))' DEF_FILE=$(VIOLATORS_DEF) \
+		SDC_FILE=$(subst %,$(1),$(VIOLATORS_SDC)) SPEF_FILE=$(subst %,$(2),$(VIOLATORS_SPEF)) \
+		REPORT=$(VIOLATORS)/$(1)_$(2).txt $(LAYOUT_RUN) eco/violators.tcl > $(VIOLATORS)/$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(VIOLATORS)/$(1)_$(2).log; exit 1; }
+	$(call check_logs,$(VIOLATORS)/$(1)_$(2).log)
+
+endef
+
+eco-violators:
+	rm -rf $(VIOLATORS) && mkdir -p $(VIOLATORS)
+	$(foreach mode,$(VIOLATORS_MODES),$(foreach corner,$(VIOLATORS_CORNERS),$(call violators,$(mode),$(corner))))
+	grep -H -E '^(pins|nets) over|^hold ends' $(VIOLATORS)/*.txt
+
 # the qualification revision's views, written alike; its SDC files carry the base's lines with their own after
 HANDOFF_QUAL := $(HANDOFF)/qual
 HANDOFF_QUAL_FILES := $(HANDOFF_QUAL)/rfseq.gds $(HANDOFF_QUAL)/rfseq.lef $(HANDOFF_QUAL)/rfseq.v $(HANDOFF_QUAL)/rfseq.def \
@@ -346,6 +377,41 @@ check-clocks:
 check-clocks-fails:
 	! $(MAKE) --no-print-directory check-clocks $$(grep -v '^#' tests/cases/clock_report/tight_limits.env)
 	grep 'limits exceeded' $(BUILD)/clock_report.log
+
+# worst setup path of each mode at the slow corner, worst hold path and ten worst hold endpoints at the fast
+# corner, one session per mode and corner on a routed DEF with its SPEF. Like check-clocks it builds nothing.
+WORST_DEF ?= $(RESULTS)/6_final.def
+WORST_SPEF_DIR ?= $(HANDOFF)
+WORST_SDC_func ?= constraints/rfseq_func.sdc
+WORST_SDC_shift ?= constraints/rfseq_shift.sdc
+WORST_OUT ?= $(BUILD)/worst_paths/base
+WORST_SESSIONS := func_setup shift_setup func_hold shift_hold
+
+# $(1) mode, $(2) corner, $(3) check
+define worst_session
+	LEF_FILES='$(LEF_FILES)' LIB_FILES='$(SC_DIR)/lib/sky130_fd_sc_hd__$(2).lib $(SRAM_LIB)' DEF_FILE=$(WORST_DEF) \
+		SPEF_FILE=$(WORST_SPEF_DIR)/rfseq_$(2).spef SDC_FILE=$(WORST_SDC_$(1)) MODE=$(1) CORNER=$(2) CHECK=$(3) \
+		REPORT=$(WORST_OUT)/$(1)_$(3).txt $(LAYOUT_RUN) scripts/worst_paths.tcl \
+		> $(WORST_OUT)/$(1)_$(3).log 2>&1 || { tail -20 $(WORST_OUT)/$(1)_$(3).log; exit 1; }
+	$(call check_logs,$(WORST_OUT)/$(1)_$(3).log)
+endef
+
+worst-paths worst-paths-qual:
+	rm -rf $(WORST_OUT) && mkdir -p $(WORST_OUT)
+	$(call worst_session,func,ss_100C_1v60,setup)
+	$(call worst_session,shift,ss_100C_1v60,setup)
+	$(call worst_session,func,ff_n40C_1v95,hold)
+	$(call worst_session,shift,ff_n40C_1v95,hold)
+	for session in $(WORST_SESSIONS); do \
+		test -s $(WORST_OUT)/$$session.txt || { echo "worst paths: no $$session section"; exit 1; }; \
+	done
+	cat $(foreach session,$(WORST_SESSIONS),$(WORST_OUT)/$(session).txt) > $(WORST_OUT)/worst_paths.txt
+
+worst-paths-qual: WORST_DEF = $(ECO_FINAL)/6_final.def
+worst-paths-qual: WORST_SPEF_DIR = $(HANDOFF_QUAL)
+worst-paths-qual: WORST_SDC_func = constraints/rfseq_qual_func.sdc
+worst-paths-qual: WORST_SDC_shift = constraints/rfseq_qual_shift.sdc
+worst-paths-qual: WORST_OUT = $(BUILD)/worst_paths/qual
 
 picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(RESULTS)/3_place.odb

@@ -202,3 +202,52 @@ def test_hold_buffers_fail_above_limit_after_eco():
                           "--lef", str(CELL_LEF), "--lef", str(ECO_CASES / "ram.lef")])
     assert status == 1, output
     assert "FAIL  hold buffer share 8.18%" in output, output
+
+
+# starting list of the ECO
+
+KIT_DIR = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A" / "libs.ref" / "sky130_fd_sc_hd"
+
+
+def violators(folder, **variables):
+    settings = {
+        "VIOLATORS": folder,
+        "VIOLATORS_DEF": ECO_CASES / "violators_held.def",
+        "VIOLATORS_SDC": ECO_CASES / "violators_held.sdc",
+        "VIOLATORS_SPEF": ECO_CASES / "violators_held.spef",
+        "VIOLATORS_LEFS": f"{KIT_DIR / 'techlef' / 'sky130_fd_sc_hd__nom.tlef'} {KIT_DIR / 'lef' / 'sky130_fd_sc_hd.lef'}",
+        "VIOLATORS_LIBS": KIT_DIR / "lib" / "sky130_fd_sc_hd__%.lib",
+        "VIOLATORS_MODES": "func",
+        "VIOLATORS_CORNERS": "ss_100C_1v60",
+    }
+    settings.update(variables)
+    return make("eco-violators", **settings)
+
+
+def test_violators_list_net_held_by_case_analysis(tmp_path):
+    status, output = violators(tmp_path)
+    assert status == 0, output[-3000:]
+    assert "nets over their limit: 2 (1 held by case analysis)" in output, output
+    report = (tmp_path / "func_ss_100C_1v60.txt").read_text()
+    rows = {line.split()[0]: line.split() for line in report.splitlines() if line}
+    assert rows["test_enable"][1:] == ["1.417", "1.000", "sky130_fd_sc_hd__buf_1", "1", "597", "signal", "test_mode=0"], report
+    assert rows["slow_data"][1:3] == ["1.212", "1.000"] and rows["slow_data"][-1] == "-", report
+
+
+def test_violators_fail_without_spef(tmp_path):
+    status, output = violators(tmp_path, VIOLATORS_SPEF=ECO_CASES / "violators_missing.spef")
+    assert status != 0, output[-3000:]
+    assert "violators_missing.spef" in output, output[-3000:]
+    assert not (tmp_path / "func_ss_100C_1v60.txt").exists()
+
+
+# worst paths
+
+def test_worst_paths_fail_without_spef(tmp_path):
+    lines = (CASES / "worst_paths" / "missing_spef.env").read_text().splitlines()
+    settings = dict(line.split("=", 1) for line in lines if line and not line.startswith("#"))
+    status, output = make("worst-paths", WORST_OUT=tmp_path, **settings)
+    assert status != 0, output[-3000:]
+    assert "worst paths: input missing: tests/cases/worst_paths/no_parasitics/rfseq_ss_100C_1v60.spef" in printed(output), \
+        output[-3000:]
+    assert not (tmp_path / "worst_paths.txt").exists()
