@@ -47,8 +47,9 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan_map.tcl flow/sca
 	flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl flow/supply_checks.tcl flow/pins.tcl flow/constraint_checks.tcl
 PLACE_INPUTS := flow/config.mk flow/pins.tcl flow/release_channels.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/constraint_checks.tcl flow/supply_checks.tcl
 PLACED_DEF := $(RESULTS)/3_place.def
-CTS_INPUTS := flow/config.mk $(ESTIMATES_TCL) flow/macro_pins.tcl flow/clock_leaves.tcl flow/cts_repair.tcl flow/host_latency.tcl $(FLOW_SDC)
-GRT_INPUTS := flow/config.mk flow/macro_pins.tcl flow/global_route.tcl flow/antennas.tcl
+CTS_INPUTS := flow/config.mk $(ESTIMATES_TCL) flow/macro_pins.tcl flow/clock_leaves.tcl flow/cts_repair.tcl flow/host_latency.tcl \
+	flow/port_buffers.tcl $(FLOW_SDC)
+GRT_INPUTS := flow/config.mk flow/macro_pins.tcl flow/global_route.tcl flow/antennas.tcl flow/port_buffers.tcl
 ROUTE_INPUTS := flow/config.mk $(ROUTE_TCL)
 FINISH_INPUTS := flow/config.mk flow/gds_pins.py
 FINAL_GDS := $(BUILD)/final/rfseq.gds

@@ -42,4 +42,6 @@ if {[dict size $split]} {
     check_antennas -report_file $report
 }
 puts "antennas: [dict size $split] macro pins split from long nets"
+source [file join [file dirname [info script]] port_buffers.tcl]
+check_port_buffers
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -5,8 +5,13 @@ set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] host_latency.tcl]
 
+source [file join [file dirname [info script]] port_buffers.tcl]
+check_port_buffers
+keep_port_nets
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+check_port_buffers
 check_placement -verbose
 write_def $::env(RESULTS_DIR)/4_cts.def
