@@ -38,6 +38,15 @@ in their timing limits alone.
 Either revision drops into the same place on the chip. Pins, clock
 ports, resets, supplies and the notes below hold for both.
 
+Release 1.1 changes the block inside alone: each SRAM port's clock is
+gated (specification, SRAM clock gating). Its outline, pins, pin order,
+supply pins, timing budgets and hand-off views are those of release 1.0,
+and its function and cycle timing at every port are unchanged. Its
+power at the workload falls from 116.1 mW to 72.6 mW as the sign-off
+counts it, of which 50 mW is the 5 mW that the sign-off adds for each
+macro whatever its clocks do; the cells and the macros' own views draw
+22.6 mW, against 66.1 mW in release 1.0.
+
 Clocks and resets
 -----------------
 
@@ -63,8 +72,11 @@ within its share of the chip's 3% budget per rail, and the chip grid above
 must keep its drop down to the block's pins within the rest. The
 sign-off computed the static drop with the supply fed only at those strap
 ends (222 points on vccd1 and 224 on vssd1), the workload's power and
-5 mW for each macro: 1.41% (25.4 mV) on the worse rail in either
-revision.
+5 mW for each macro: 0.95% (17.1 mV) on the worse rail in release 1.1
+(1.41%, 25.4 mV, in release 1.0, whose macros were clocked on every
+cycle). The chip's own power budget should take 72.6 mW for the block at
+the workload as the sign-off counts it, 22.6 mW of it from the cells and
+the macros' views and 50 mW from the 5 mW per macro assumed for IR.
 
 Pins and neighbours
 -------------------

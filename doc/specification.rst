@@ -598,7 +598,7 @@ cycle (9.4 mW a macro, above the 5 mW a macro that the IR analysis
 assumes). The change gates each SRAM port's clock (section SRAM clock
 gating) and touches only the SRAM wrapper. The function, the cycle timing
 at every port and the testbench are unchanged. The RTL is frozen again at
-the commit that makes this change, FREEZE_COMMIT.
+commit 0c55a79, which makes this change.
 
 Revisions and release
 ---------------------
@@ -615,3 +615,10 @@ leave setup slack at the slow corner at or above zero in both modes.
 Release 1.0 is commit 1bdf5fb. Both revisions passed the whole sign-off
 with the release bars and every own check from a clean checkout of that
 commit.
+
+Release 1.1 gates the SRAM ports' clocks (section SRAM clock gating)
+and keeps every target of release 1.0: the outline, macro and pin
+placement, the timing limits of both revisions, the bench and the
+checks. Its power goal (27.06 mW on the sign-off's power_mw) lies under
+the fixed 5 mW per macro that the sign-off adds to that figure, and is
+open; the run records give the measured power.

@@ -144,3 +144,149 @@ both revisions:
 
 Per macro, the estimate is 0.08 mW at the workload, against the 5 mW per macro that the IR analysis
 assumes (requirements, memories). Release 1.0 measured 9.4 mW per macro, above that assumption.
+
+RTL and unit bench
+------------------
+
+The SRAM wrapper routes clk0 and clk1 of its macro through a clock gate each (commit 0c55a79), enabled
+by ``select | selected last cycle | core reset``; port 0 has a new register of its own select. The
+bench of release 1.0 passes unchanged on it (sign-off bench check, 16 of 16 items). The mutant check
+drew 30 mutants and 20 control mutants as before and caught 28 and 19; the survivors are the three of
+release 1.0, and no mutant of the new gating survived in that draw.
+
+``make sram-gating`` runs the wrapper alone and checks at the macro pins that every selected edge is
+followed by an edge that registers an inactive select, across random core resets (64 of them right
+after a selected cycle, 45 inside a run of selects), in shift with random selects and writes, and with
+test_mode switching every cycle; that no select is registered under test_mode and both macro clocks
+then run on every edge; and that reads on both ports return what was written. Seed 1, 4,000 cycles:
+1,348 selected edges on port 0 and 1,332 on port 1 checked, no error; seeds 2 to 8 pass too. On a copy
+whose gates open in the selected cycle alone (``make sram-gating-fails``) the bench fails with
+``ERROR port 0 clock stopped at 131.250 ns after the selected edge at 118.750 ns``. A select held
+active through the end of a core reset also fails it (``SRAM_GATING_ARGS=+select_in_reset``, 17
+errors); in the block the core reset clears both selects' drivers, and the specification states that
+the wrapper relies on it.
+
+Gate enables before the tree
+----------------------------
+
+``make gate-enables`` times the twenty gate enables at ss_100C_1v60 on the placed layout, with
+estimated wires and ideal clocks, before the tree is built. The worst enable path comes through the
+core reset: ``u_core_reset_sync.second`` through the test_mode bypass mux and 25 buffers of the reset
+net to ``u_bank3.u_macro_gate1``, 8.06 ns of arrival and 3.585 ns of slack against the gate's 0.452 ns
+setup. The worst path from a select starts at the memory port, ``u_memory_port.select0[7]`` to
+``u_bank7.u_macro_gate0``, 6.838 ns of slack; the crossbar's bank selects reach their gates with 9.1
+ns or more. Once the tree is built, each gate is clocked from its leaf, ahead of the macro pin that it drives
+by the gate's own delay; the sign-off's slack check times the enables there on the routed layout.
+
+Clock tree
+----------
+
+Each port's gate stands beside the macro's clock pin and drives nothing else. Its leaf buffer drives
+the gate and the port's capture gate. The figures are the project's clock report on the routed layout
+at ss_100C_1v60 with the hand-off SPEF (``make check-clocks-routed``), each from a run at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - core_clk spread
+     - host_clk spread
+     - core less host where they meet
+     - evening-out on routed wires
+   * - leaves as in release 1.0 (beside the pin unless the capture gate is over 800 um away), 822 rows
+     - 0.553 ns (fails 0.5)
+     - 0.188 ns
+     - 0.150 ns
+     - round undone
+   * - every leaf halfway between the two gates, 822 rows (trial)
+     - 0.275 ns
+     - 0.063 ns
+     - 0.018 ns
+     - four rounds kept
+   * - every leaf halfway, outline frozen at 823 rows
+     - 0.366 ns
+     - 0.170 ns
+     - 0.153 ns
+     - round undone
+   * - the same with the port nets kept from repair (release 1.1)
+     - 0.405 ns
+     - 0.166 ns
+     - 0.134 ns
+     - round undone
+
+With leaves beside the pins, the host ports' capture registers sat behind long leaf-to-gate wires and
+came 0.25 ns after the rest of the tree (u_bank2 port 0 at 4.01 ns against a median of 3.57 ns). Halfway
+leaves balance the two wires. The outline row that the frozen floorplan puts back moves every cell, and
+keeping the port nets from repair changes the repair ahead of the tree; each moved the spread by 0.04 to
+0.09 ns. In both 823-row runs the layout tool's routed evening-out round lowered the core spread but
+raised its own measure of skew across the two domains (from 0.399 to 0.589 ns, and from 0.391 to 0.724
+ns), and was taken back. The specification limits the two domains' mean latencies where they meet
+(0.25 ns), not that measure, but the tool judges a round by it. So, as in release 1.0, a small change
+ahead of the tree moves the spread by up to 0.1 ns; the margin of release 1.1 is 0.095 ns (0.083 ns in
+release 1.0).
+
+In release 1.1 the core spread is set by the host port's capture registers of u_event (3.855 ns, the
+latest, behind the port's capture gate) against the wrappers' select registers (``u_bank5.read1``,
+``u_bank0.selected0``, 3.449 to 3.473 ns, the earliest), which the tree puts beside the macros. Every
+capture register is clocked at least 0.324 ns after its macro's gated pin. No clock net is over 1.0 ns
+at the slow corner: the ECO's starting list on the base holds signal nets only, and the qualification
+revision's electrical check passes with clock nets included.
+
+Power and IR drop
+-----------------
+
+Both figures are from the sign-off's power check at the workload, at its typical corner, on the routed
+base revision: release 1.0 from its recorded run on the release layout (commit 1bdf5fb), release 1.1
+from the recorded run of this release (``signoff run signoff/rfseq.toml --record``, whose figures are in
+runs/signoff.csv). ``scripts/power_groups.py`` splits the sign-off's per-instance table into the groups
+below; each macro's figure from its view is split between its ports by their clock pins' toggle rates,
+since the view charges the same energy on every edge of either port (release 1.0's table was read by the
+same script while that run's output was at hand; it is not kept).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.0 (mW)
+     - release 1.1 (mW)
+   * - macros, port 0 (host), from their view
+     - 22.18
+     - 0.14
+   * - macros, port 1 (playback), from their view
+     - 22.18
+     - 0.42
+   * - clock network (tree, SRAM leaves, clock gates)
+     - 8.13
+     - 8.59
+   * - registers and latches
+     - 9.28
+     - 9.32
+   * - other logic (fill, tap and decap cells included)
+     - 4.29
+     - 4.17
+   * - computed power (internal, switching, leakage)
+     - 66.07
+     - 22.64
+   * - the limits' power.macro_mw, 5 mW for each of ten macros
+     - 50.00
+     - 50.00
+   * - power_mw, as the sign-off reports it
+     - 116.07
+     - 72.64
+
+The gates take the macros' own power from 44.37 mW to 0.55 mW (leakage, 0.018 mW a macro, included);
+the clock network, with its twenty new gates and a tree built again, draws 0.46 mW more.
+
+Per macro, the sign-off counts 5.06 mW in release 1.1 (0.06 mW from the view at the workload and 5 mW
+from the limits' power.macro_mw), against 9.44 mW in release 1.0 (4.44 mW from the view and the same 5
+mW). Release 1.0's 9.4 mW a macro thus exceeded the 5 mW a macro that the IR analysis assumes; release
+1.1's figure is the assumption itself with 0.06 mW on top. The static IR drop on the worse rail fell
+from 1.41% (25.4 mV) to 0.95% (17.1 mV), against a limit of 3%.
+
+The estimate was wrong by the fixed part. It scaled each port from 94.4 mW over twenty ports, 4.72 mW
+a port, assuming that all of the macros' figure follows their clocks; 50 mW of it is the limits' fixed
+5 mW a macro, which no gating removes, and the view's part was 2.22 mW a port. The gated ports came out
+at 0.55 mW against an estimate of 0.80 mW, and the whole block at 72.64 mW against a goal of 27.06 mW
+on power_mw. That goal lies under the fixed 50 mW alone, so no layout can meet it; it stays on the
+pending list with that reason. The computed power, 22.64 mW, meets the same bound (goal
+computed_power_mw).

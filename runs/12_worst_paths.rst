@@ -349,4 +349,99 @@ The typical corner, hold at the slow corner and setup at the fast corner were no
 Release 1.1
 -----------
 
-Filled when the 1.1 layout is built.
+``make worst-paths`` and ``make worst-paths-qual`` on the layouts of release 1.1 (hand-off SPEF files,
+8 threads). Slack in ns; the sign-off's own figures for the same checks are in the record *SRAM clock
+gating*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - check
+     - slack
+     - start, end
+     - clock latency, launch / capture
+     - stages
+     - data path: cells, wires, macro
+   * - base
+     - setup, func, ss_100C_1v60
+     - 0.825
+     - ``u_interpolator.partial_low[45]`` to ``u_interpolator.pair_sum[57]/D``
+     - 3.575 / 3.207 ns
+     - 25 (register and 24 logic cells)
+     - 10.624, 0.007, 0 ns
+   * - base
+     - setup, shift, ss_100C_1v60 (the 12.5 ns maximum delay on the raw reset)
+     - 1.224
+     - ``rst_n`` to ``u_bank2.u_macro_gate1.u_cell/GATE``
+     - port / no clock
+     - 40 (38 buffers of the reset net, 2 logic)
+     - 10.648, 0.115, 0 ns
+   * - base
+     - hold, func and shift, ff_n40C_1v95
+     - 0.076
+     - ``s_axi_wdata[22]`` to ``u_host.access_data[22]/D``
+     - 1.244 at the port's input delay / 1.370 ns
+     - 1 (a delay cell)
+     - 0.178, 0.000, 0 ns
+   * - qualification
+     - setup, func, ss_100C_1v60
+     - 0.825
+     - as the base
+     - as the base
+     - as the base
+     - as the base
+   * - qualification
+     - setup, shift, ss_100C_1v60
+     - 1.176
+     - as the base
+     - port / no clock
+     - 40
+     - 10.696, 0.115, 0 ns
+   * - qualification
+     - hold, func and shift, ff_n40C_1v95, 0.06 ns uncertainty
+     - 0.056
+     - ``s_axi_wdata[22]`` to ``u_host.access_data[22]/D``
+     - 1.244 / 1.370 ns
+     - 1 (a delay cell)
+     - 0.178, 0.000, 0 ns
+
+The functional setup slack is set by the interpolator's adder between its partial-product and pair-sum
+registers: 25 cells take 10.62 ns and the wires almost nothing, so the logic depth limits it. The tree
+adds to it: the pair-sum register is clocked 0.368 ns before the partial-product register (0.171 ns
+of that comes back as reconvergence pessimism). The sign-off's own extraction reads this path's slack
+higher than the hand-off SPEF does, as in release 1.0.
+
+In shift mode test_mode takes the core reset from the pin, and the constraints time the raw rst_n
+through its buffer tree against a 12.5 ns maximum delay. The gates' enables now hold the core reset,
+so the reset tree's far ends at the SRAM gates set the shift slack (1.224 ns), where release 1.0's
+was the reset pin of ``u_bank0.read1`` (3.707 ns on the same reading).
+
+The ten worst hold endpoints at ff_n40C_1v95 are the same in both modes and both revisions:
+
+.. list-table:: Qualification revision, 0.06 ns uncertainty
+   :header-rows: 1
+
+   * - slack
+     - start, end
+     - what lies on the path
+   * - 0.056, 0.067, 0.070
+     - ``s_axi_wdata[22]``, ``[20]``, ``[31]`` to ``u_host.access_data``
+     - one delay cell from the input port
+   * - 0.074, 0.075, 0.076
+     - ``s_axi_awaddr[9]``, ``[13]``, ``[3]`` to ``u_host.access_address``
+     - four cells, one of them a hold buffer
+   * - 0.080, 0.081
+     - ``s_axi_wdata[17]``, ``[15]`` to ``u_host.access_data``
+     - two cells, one of them a hold buffer
+   * - 0.091
+     - ``scan_in[1]`` to ``u_event.selected0/SCD``
+     - one buffer from the scan input
+   * - 0.091
+     - ``s_axi_awaddr[7]`` to ``u_host.access_address[7]``
+     - three cells, one of them a hold buffer
+
+All ten start at input ports of the host interface or the scan chain, whose input delay is 0 ns
+after host_clk or core_clk at the port; the capturing registers sit about 0.13 ns later in the host
+tree. The ECO adds no hold cell: with 0.06 ns of uncertainty every endpoint reads 0.020 ns less than on
+the base, and none falls under zero.
