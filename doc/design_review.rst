@@ -187,5 +187,7 @@ its RTL was written.
      - The goal bounds the whole block: release 1.0's power outside the
        macros, the gated ports' estimate and the new gates, plus 20%
        (27.06 mW), and at most 40 mW.
-     - the sign-off's goals check on power_mw in both revisions;
-       estimate in the run record on SRAM clock gating
+     - the sign-off's goals check in both revisions: power_mw is open,
+       since the sign-off adds a fixed 5 mW per macro (50 mW) that lies
+       over the goal by itself; computed_power_mw (cells and the macros'
+       views) meets the same bound; run record SRAM clock gating

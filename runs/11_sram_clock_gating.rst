@@ -152,7 +152,11 @@ The SRAM wrapper routes clk0 and clk1 of its macro through a clock gate each (co
 by ``select | selected last cycle | core reset``; port 0 has a new register of its own select. The
 bench of release 1.0 passes unchanged on it (sign-off bench check, 16 of 16 items). The mutant check
 drew 30 mutants and 20 control mutants as before and caught 28 and 19; the survivors are the three of
-release 1.0, and no mutant of the new gating survived in that draw.
+release 1.0, and no mutant of the new gating survived in that draw. Gates enabled in the selected
+cycle alone, however, pass all twelve runs of the block's bench in the simulator (a copy of the RTL
+with ``tests/cases/sram_gating/selected_cycle_only.patch``), because the macro's model acts on clock
+edges alone and a clock stopped after a selected edge changes nothing there. The unit bench below
+catches that fault; the sign-off's mutant check runs the block's bench only.
 
 ``make sram-gating`` runs the wrapper alone and checks at the macro pins that every selected edge is
 followed by an edge that registers an inactive select, across random core resets (64 of them right
@@ -170,13 +174,15 @@ Gate enables before the tree
 ----------------------------
 
 ``make gate-enables`` times the twenty gate enables at ss_100C_1v60 on the placed layout, with
-estimated wires and ideal clocks, before the tree is built. The worst enable path comes through the
-core reset: ``u_core_reset_sync.second`` through the test_mode bypass mux and 25 buffers of the reset
-net to ``u_bank3.u_macro_gate1``, 8.06 ns of arrival and 3.585 ns of slack against the gate's 0.452 ns
-setup. The worst path from a select starts at the memory port, ``u_memory_port.select0[7]`` to
-``u_bank7.u_macro_gate0``, 6.838 ns of slack; the crossbar's bank selects reach their gates with 9.1
-ns or more. Once the tree is built, each gate is clocked from its leaf, ahead of the macro pin that it drives
-by the gate's own delay; the sign-off's slack check times the enables there on the routed layout.
+estimated wires and ideal clocks, before the tree is built. On the placement of release 1.1 (in the
+release run) the worst enable path comes through the core reset: ``u_core_reset_sync.second`` through
+the test_mode bypass mux and the buffers of the reset net to ``u_bank2.u_macro_gate1``, with 3.986 ns
+of slack against the gate's setup of about 0.45 ns. The worst path from a select starts at the memory
+port, ``u_memory_port.select0[7]`` to ``u_bank7.u_macro_gate0``, with 7.019 ns; the crossbar's bank
+selects reach their gates with 9.148 ns or more. The first placement with the gates, one row lower,
+gave 3.585 ns and 6.838 ns on the same paths' kinds. Once the tree is built, each gate is clocked from
+its leaf, ahead of the macro pin that it drives by the gate's own delay; the sign-off's slack check
+times the enables there on the routed layout.
 
 Clock tree
 ----------
@@ -290,3 +296,102 @@ at 0.55 mW against an estimate of 0.80 mW, and the whole block at 72.64 mW again
 on power_mw. That goal lies under the fixed 50 mW alone, so no layout can meet it; it stays on the
 pending list with that reason. The computed power, 22.64 mW, meets the same bound (goal
 computed_power_mw).
+
+ECO starting list on the base of release 1.1
+--------------------------------------------
+
+``make eco-violators`` reads the routed base with the qualification SDC of each mode, at the slow corner
+for transition and at the fast corner for hold, and now lifts each case analysis before it reads the
+slews, so that nets a mode holds are listed with the rest; the timer propagates no slew through a net
+that case analysis holds, so the earlier reading saw 0.0 to 0.2 ns on the test-enable pins that the
+sign-off reads at about 1.2 ns.
+On the base of release 1.1, in each mode:
+
+- 36 nets over 1.0 ns at ss_100C_1v60 (992 pins), the worst ``_19651_`` at 1.211 ns, an or3b_4 that
+  drives the 32 bits of a word over 335 um; most of the others are the same kind of and3_4 and or3_4
+  selects and enables;
+- two of the 36 held by ``test_mode = 0``: ``net7758`` (1.088 ns) and ``net7759`` (1.002 ns), buf_4
+  drivers of the clock gates' test-enable pins over 1,142 and 1,317 um, which the old reading of
+  propagated slews missed;
+- no clock net;
+- no hold end under zero at ff_n40C_1v95 with 0.06 ns (worst 0.056 ns on this reading).
+
+The ECO repaired every listed net: the qualification revision's electrical check passes on the 1.0 ns
+limit with clock nets and held nets included. On a committed case with one held net over 1.0 ns
+(``tests/cases/eco/violators_held.*``) the list names it with the case that holds it, where the old
+reading did not, and a missing SPEF stops the target (``make test-checks``).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` as one command on a clean clone of commit a230fd7, with the
+locked files beside it and an empty build folder, at the default 8 threads: both revisions built from
+synthesis, the hand-off views of both, both whole sign-offs with the release bars and every own check on
+each. Wall time 80 min; the command ends with a non-zero status, because each sign-off run fails its
+goals check on the one open item. The verdict lines:
+
+.. code-block:: text
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail power_mw: 72.638 (at most 27.06) [open: the limits' power.macro_mw adds 5 mW ...]
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL rfseq (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail power_mw: 72.641 (at most 27.06) [open: the limits' power.macro_mw adds 5 mW ...]
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL rfseq_qual (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+Every other check of both runs passed, DRC (0 markers), LVS, antennas, routing, IR, slack in both
+modes at all corners, electrical, clocks, frozen (qualification), bench, coverage, mutants, equivalence
+and gate-level runs among them. The own checks all passed: on the base the floorplan check, hold buffers
+(0.63%), the clock report (core 0.405 ns, host 0.166 ns, domains 0.134 ns apart), four-state outputs,
+equivalence of the placed netlist (EQUIVALENT), scan shift through all eight chains, the SRAM gating
+bench and the gate-enable report; on the qualification revision the ECO check (310 instances, 0.92%:
+155 added, 141 resized, 14 moved; macros and supply wiring unchanged), hold buffers (0.63%), the clock
+report (as the base), equivalence of the ECO netlist with the RTL of release 1.1 (EQUIVALENT) and the
+scan shift.
+
+.. list-table:: Release 1.1 against release 1.0 (whole sign-off, release bars, clean checkouts)
+   :header-rows: 1
+
+   * - figure
+     - 1.0 base
+     - 1.1 base
+     - 1.0 qualification
+     - 1.1 qualification
+   * - setup WNS, func / shift, ss_100C_1v60
+     - 0.554 / 3.836 ns
+     - 0.946 / 1.334 ns
+     - 0.553 / 3.836 ns
+     - 0.946 / 1.287 ns
+   * - hold WNS, ff_n40C_1v95
+     - 0.059 ns
+     - 0.069 ns
+     - 0.040 ns (0.06 ns uncertainty)
+     - 0.049 ns (0.06 ns uncertainty)
+   * - power_mw / computed
+     - 116.1 / 66.1 mW
+     - 72.6 / 22.6 mW
+     - 116.1 / 66.1 mW
+     - 72.6 / 22.6 mW
+   * - IR drop
+     - 1.41%
+     - 0.95%
+     - 1.41%
+     - 0.95%
+   * - core_clk spread
+     - 0.417 ns
+     - 0.405 ns
+     - 0.417 ns
+     - 0.405 ns
+   * - placed cells, utilization
+     - 35,026, 48.76%
+     - 33,760, 48.75%
+     - ECO touched 417, 48.78%
+     - 33,915 (ECO touched 310), 48.76%
+
+Shift setup slack fell from 3.836 to 1.334 ns because the gates' enables hold the core reset, whose
+raw pin test_mode selects in shift: the reset net's far ends at the SRAM gates are now the tightest
+ends of its 12.5 ns maximum delay (record *Worst paths*). Functional setup rose with the tree that
+release 1.1 built; its worst path is the interpolator's adder.

@@ -127,3 +127,25 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 0 (DRC, router), LVS clean, no antenna
      - 404,269
      - 48.78%
+   * - 11_sram_clock_gating, base (sign-off, whole run with the release bars)
+     - GDS
+     - 0.946 (func), 1.334 (shift)
+     - 0
+     - 0.069 (func and shift)
+     - not recorded
+     - 0 (DRC, router), LVS clean, no antenna
+     - 402,421
+     - 48.75%
+   * - 11_sram_clock_gating, qualification (sign-off, whole run with the release bars)
+     - GDS after the ECO
+     - 0.946 (func), 1.287 (shift)
+     - 0
+     - 0.049 with 0.06 ns uncertainty (func and shift)
+     - not recorded
+     - 0 (DRC, router), LVS clean, no antenna
+     - 403,224
+     - 48.76%
+
+12_worst_paths reads the routed layouts of releases 1.0 and 1.1 (worst setup and hold paths, ten worst
+hold endpoints) and traces why release 1.0's setup slack fell from 0.859 to 0.554 ns; it builds no
+layout.
