@@ -184,10 +184,13 @@ its RTL was written.
        while the block draws over 21 mW outside the macros, so every
        layout would miss it by more than 20 mW.
      - medium
-     - The goal bounds the whole block: release 1.0's power outside the
-       macros, the gated ports' estimate and the new gates, plus 20%
-       (27.06 mW), and at most 40 mW.
-     - the sign-off's goals check in both revisions: power_mw is open,
-       since the sign-off adds a fixed 5 mW per macro (50 mW) that lies
-       over the goal by itself; computed_power_mw (cells and the macros'
-       views) meets the same bound; run record SRAM clock gating
+     - The goal bounds the power that follows the design at the
+       workload (computed_power_mw: internal, switching and leakage):
+       release 1.0's power outside the macros (21.7 mW), the gated
+       ports at 2.22 mW a port scaled by their clocked cycles (0.38
+       mW), the macros' leakage (0.18 mW) and the new gates (0.05 mW),
+       plus 20%, that is 26.77 mW, at most 40 mW. power_mw is not
+       bounded, because the sign-off adds the limits' fixed 5 mW a
+       macro to it whatever the clocks do.
+     - the sign-off's goals check in both revisions of the release run
+       of release 1.1 (run record SRAM clock gating, release run)

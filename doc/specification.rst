@@ -619,6 +619,11 @@ commit.
 Release 1.1 gates the SRAM ports' clocks (section SRAM clock gating)
 and keeps every target of release 1.0: the outline, macro and pin
 placement, the timing limits of both revisions, the bench and the
-checks. Its power goal (27.06 mW on the sign-off's power_mw) lies under
-the fixed 5 mW per macro that the sign-off adds to that figure, and is
-open; the run records give the measured power.
+checks. Its power goal bounds the power that follows the design at the
+workload, the cells' and the macros' views' internal, switching and
+leakage power, at 26.77 mW (release 1.0's power outside the macros, the
+gated ports, the macros' leakage and the new gates, plus 20%). The
+sign-off's power_mw adds the limits' fixed 5 mW a macro, the assumption
+of the IR analysis, and is reported without a bound. The first goal of
+27.06 mW on power_mw lay under that fixed 50 mW, so release 1.1's first
+candidate (commit a230fd7) failed the release bars on it alone.

@@ -5,7 +5,7 @@ Release 1.0 (commit 1bdf5fb) draws 116.1 mW at the workload, 94.4 mW of it in th
 (09_base_closure, whole sign-off on the release layout). Every port of every macro is clocked on every
 core cycle, and the SRAM view charges the same energy on each clock edge whether the port is selected
 or not. Release 1.1 gates each port's clock. This record gives the estimate that was written before the
-RTL changed, and the power goal taken from it.
+RTL changed, its correction, and the power goal taken from the corrected estimate.
 
 Rule that the estimate counts
 -----------------------------
@@ -22,10 +22,13 @@ into each SRAM wrapper (``tb/sram_activity.sv``; the bench itself is unchanged).
 core cycles, 10 of them in core reset. Port 0 is the host's read and write port, port 1 the playback
 read port.
 
-Each port is scaled from release 1.0's measured macro power, 94.4 mW over twenty ports clocked on
-every cycle, that is 4.72 mW a port.
+The first estimate, below, scaled each port from all of release 1.0's macro figure, 94.4 mW over
+twenty ports clocked on every cycle, that is 4.72 mW a port. It is superseded by the corrected estimate
+that follows it, because 50 mW of the 94.4 mW is the limits' power.macro_mw, 5 mW for each macro, which
+the sign-off adds to every macro whatever its clocks do. Both are kept for the record, beside the
+measured figure.
 
-.. list-table::
+.. list-table:: Cycles counted and the first estimate (superseded)
    :header-rows: 1
 
    * - macro
@@ -106,18 +109,61 @@ every cycle, that is 4.72 mW a port.
      - 292 (1.133%)
      - 53.5 uW
 
-The twenty ports together come to 0.80 mW, against 94.4 mW clocked on every cycle. The clocked count
-is about 1.4 times the selected count on the playback ports and about 2.2 times on the host ports,
-because their selects come singly rather than in runs, and every one needs the cycle after it.
+The twenty ports together came to 0.80 mW in the first estimate, against 94.4 mW clocked on every
+cycle. The clocked count is about 1.4 times the selected count on the playback ports and about 2.2
+times on the host ports, because their selects come singly rather than in runs, and every one needs the
+cycle after it.
 
-The per-edge energy of the view alone gives about half of these figures; the estimate scales from the
-sign-off's measured figure instead, so that the goal is stated in the figure that the sign-off reports.
+Corrected estimate
+------------------
+
+The views' share of release 1.0's macro power is 44.37 mW over twenty ports, 2.22 mW a port clocked on
+every cycle. Scaled by each port's clocked cycles in the table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - port 0, each
+     - port 1
+   * - u_bank0 to u_bank7
+     - 7.1 uW
+     - 28.3, 40.0, 32.3, 30.4, 29.7, 28.0, 27.3, 24.2 uW
+   * - u_event
+     - 17.4 uW
+     - 18.9 uW
+   * - u_weight
+     - 17.4 uW
+     - 25.1 uW
+
+The twenty ports come to 0.38 mW. The macros' leakage does not follow the clock and is counted apart,
+0.018 mW a macro (0.18 mW for ten, from the recorded run of release 1.1); the 44.37 mW of release 1.0
+holds that leakage too, so the corrected estimate counts it twice, by 0.18 mW.
+
+.. list-table:: Macros at the workload with the ports gated
+   :header-rows: 1
+
+   * - figure
+     - mW
+   * - first estimate, ports (superseded)
+     - 0.80
+   * - corrected estimate, ports
+     - 0.38
+   * - corrected estimate, ports and leakage
+     - 0.56
+   * - measured, release 1.1 (views and leakage, recorded run)
+     - 0.55
+
+The per-edge energy of the view alone gives about half of the first estimate's figures, which is the
+corrected estimate.
 
 Power goal
 ----------
 
-The goal bounds the whole block's power at the workload (power_mw), in signoff/rfseq_common.toml for
-both revisions:
+The goal bounds the power that follows the design at the workload, the sign-off's internal, switching
+and leakage power (figure computed_power_mw), in signoff/rfseq_common.toml for both revisions. It leaves
+out the limits' power.macro_mw, which the sign-off adds to power_mw as a fixed 50 mW; that figure is
+reported but not bounded.
 
 .. list-table::
    :header-rows: 1
@@ -129,21 +175,29 @@ both revisions:
      - 21.7
      - release 1.0, 116.1 mW less 94.4 mW of macros
    * - the twenty macro ports, gated
-     - 0.80
-     - the table above
+     - 0.38
+     - the corrected estimate
+   * - the macros' leakage
+     - 0.18
+     - 0.018 mW a macro
    * - the twenty new clock gates
      - 0.05
      - 2.2 uW each, the figure of release 1.0's capture gates, which are also clocked on every cycle
        and seldom enabled (sign-off power report, typical corner)
    * - sum
-     - 22.55
+     - 22.31
      -
    * - goal: sum plus 20%
-     - 27.06
+     - 26.77
      - under the ceiling of 40 mW
 
-Per macro, the estimate is 0.08 mW at the workload, against the 5 mW per macro that the IR analysis
-assumes (requirements, memories). Release 1.0 measured 9.4 mW per macro, above that assumption.
+The first goal, 27.06 mW on power_mw (the first estimate's 22.55 mW plus 20%), was set before the RTL
+changed. No layout could meet it, since power_mw cannot fall under the fixed 50 mW; release 1.1's
+candidate (commit a230fd7) failed the release bars on that goal alone.
+
+Per macro, the corrected estimate is 0.06 mW at the workload, against the 5 mW per macro that the IR
+analysis assumes (requirements, memories). Release 1.0 measured 9.4 mW per macro under the sign-off's
+power figure, 4.4 mW of it from the view.
 
 RTL and unit bench
 ------------------
@@ -289,13 +343,11 @@ mW). Release 1.0's 9.4 mW a macro thus exceeded the 5 mW a macro that the IR ana
 1.1's figure is the assumption itself with 0.06 mW on top. The static IR drop on the worse rail fell
 from 1.41% (25.4 mV) to 0.95% (17.1 mV), against a limit of 3%.
 
-The estimate was wrong by the fixed part. It scaled each port from 94.4 mW over twenty ports, 4.72 mW
-a port, assuming that all of the macros' figure follows their clocks; 50 mW of it is the limits' fixed
-5 mW a macro, which no gating removes, and the view's part was 2.22 mW a port. The gated ports came out
-at 0.55 mW against an estimate of 0.80 mW, and the whole block at 72.64 mW against a goal of 27.06 mW
-on power_mw. That goal lies under the fixed 50 mW alone, so no layout can meet it; it stays on the
-pending list with that reason. The computed power, 22.64 mW, meets the same bound (goal
-computed_power_mw).
+The first estimate was wrong by the fixed part. It scaled each port from 94.4 mW over twenty ports,
+4.72 mW a port, assuming that all of the macros' figure follows their clocks; 50 mW of it is the limits'
+fixed 5 mW a macro, which no gating removes. The gated ports came out at 0.55 mW (leakage included)
+against 0.80 mW in the first estimate and 0.56 mW in the corrected one. The computed power of 22.64 mW
+meets the goal of 26.77 mW.
 
 ECO starting list on the base of release 1.1
 --------------------------------------------

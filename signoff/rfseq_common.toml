@@ -208,16 +208,12 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register and memory word is 32 bits wide, so bits 1:0 of the byte address are ignored, as the interface description states"
 
-# release 1.1: the whole block's power at the workload with every SRAM port clock gated; the sum of
-# release 1.0's power outside the macros (21.7 mW), the gated ports (0.80 mW, from their clocked cycles
-# in the workload run) and the new gates (0.05 mW), plus 20% (runs/11_sram_clock_gating.rst)
-[[goal]]
-figure = "power_mw"
-max = 27.06
-
-# power_mw carries a fixed 5 mW for each macro from the limits' power.macro_mw, whatever its clocks do;
-# the same bound on the power that the cells and the macros' views give at the workload
+# release 1.1: the power that follows the design at the workload (cells and the macros' views), with
+# every SRAM port clock gated: release 1.0's power outside the macros (21.7 mW), the gated ports (0.38 mW,
+# 2.22 mW a port scaled by its clocked cycles in the workload run), the macros' leakage (0.18 mW) and the
+# new gates (0.05 mW), plus 20% (run record SRAM clock gating, corrected estimate). power_mw is not
+# bounded: it adds the limits' power.macro_mw, a fixed 5 mW for each macro that does not follow the clocks.
 [[goal]]
 figure = "computed_power_mw"
 value = "internal_power_mw + switching_power_mw + leakage_power_mw"
-max = 27.06
+max = 26.77
