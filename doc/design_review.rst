@@ -194,3 +194,69 @@ its RTL was written.
        macro to it whatever the clocks do.
      - the sign-off's goals check in both revisions of the release run
        of release 1.1 (run record SRAM clock gating, release run)
+
+Release 1.2 designs spare cells into the base layout. The review of that
+plan found five faults, each fixed in the plan before the layout changed
+(specification, Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - P1
+     - A spare flip-flop with its clock pin tied is an unclocked register
+       to the timer's setup check, which the sign-off's constraint check
+       rejects.
+     - high
+     - Every spare flip-flop is a sink of its domain's clock port net,
+       left free for the tree builder and counted in the tree's spread.
+     - the sign-off's constrained and clocks checks in both revisions;
+       the spare report (each flop clocked by its own domain); the
+       project's clock report over every register, spares included
+   * - P2
+     - Spares without delay cells and diodes cannot close a metal-only
+       fix's hold and antenna misses, since such a fix cannot add a
+       cell.
+     - high
+     - Each group holds two dlygate4sd3_1 (about 0.36 ns each at the
+       fast corner, over the 0.25 ns that a spare flop between two
+       registers may need) and two diode_2.
+     - the spare report's count by kind on the placed and routed
+       layouts; run record Spare cells (plan)
+   * - P3
+     - Spare flip-flops off the scan chains fail the floorplan check's
+       rule that every scan flip-flop is on a chain, and leave a fix's
+       new state untested.
+     - high
+     - Each spare flip-flop is spliced into a chain of its own domain
+       just ahead of a functional flip-flop, so no chain ends on a
+       spare.
+     - the floorplan check (every scan flop on a chain), the spare
+       report (on a chain, no chain ending on a spare) and the scan
+       shift through every chain, on both revisions
+   * - P4
+     - A fix that runs the qualification ECO again on a patched base
+       touches other cells than the shipped ECO did, so the
+       qualification revision would need new base masks while its own
+       frozen check, which starts from the rebuilt base, still passes.
+     - high
+     - A fix is a script on each revision's released routed database,
+       for the qualification revision the database after its ECO, with
+       a sign-off configuration of its own whose frozen start is that
+       database and whose keep holds base_layers.
+     - the procedure in the specification (Spare cells); no fix has
+       been made, so no such run exists yet
+   * - P5
+     - A budget of 1 to 2 points of utilization would break the
+       floorplan check's ceiling of 49.0%.
+     - medium
+     - The budget is at most 8,000 um2 of placed cells, the spares'
+       clock buffers included (1 to 2% of the placed standard cells,
+       about 0.12 points of utilization).
+     - the spare report (area, share, utilization) and the floorplan
+       check on the routed base

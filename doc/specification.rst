@@ -582,6 +582,141 @@ scan_out[7:0]) of about equal length. Host-domain flip-flops are on chains
 of their own, and no chain ends on a synchronizer's first stage. Shift
 runs at 20 MHz on both clock ports.
 
+Spare cells
+-----------
+
+From release 1.2 the base layout holds groups of unused cells, so that a
+later logic fix to either revision can be made in the metal and via layers
+alone. A fix then keeps every cell of the released layout in its place,
+which the sign-off's frozen check judges as base_layers.
+
+Each group holds the cells below. The largest fix that the block can
+plausibly need is a new 8-bit host register field with its address
+decode and read-back, gating the output stage: about 8 flip-flops and 40
+gates near the register bank, and 10 to 20 gates near the output stage.
+Smaller fixes (an inverted term, a missing term in a decode, a one-cycle
+delay) can come anywhere.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cells
+     - count
+     - for
+   * - sky130_fd_sc_hd__sdfrtp_1
+     - 2
+     - state, as scan flip-flops of the block's own reset style
+   * - nand2_1, nor2_1
+     - 2 each
+     - decodes and selects
+   * - a21oi_1, o21ai_1, mux2_1, xor2_1
+     - 1 each
+     - decodes, selects and compares
+   * - inv_2
+     - 2
+     - polarity
+   * - buf_8
+     - 1
+     - a strong driver for a long or wide net
+   * - dlygate4sd3_1
+     - 2
+     - hold, about 0.36 ns each at the fast corner
+   * - diode_2
+     - 2
+     - antenna repair
+   * - conb_1
+     - 1
+     - the group's tie-off
+   * - total
+     - 18 cells
+     - 158.9 um2
+
+A metal-only fix cannot add a cell, so it must close its own hold and
+antenna misses with the spares. At the fast corner with 0.06 ns of hold
+uncertainty, a spare flip-flop put between two registers misses hold once
+its capture register is clocked about 0.15 ns after it, and the tree
+spreads up to 0.4 ns, so a fix may need up to about 0.25 ns more on a
+path; each group's two delay cells give that with room. The diodes serve
+the new nets that a fix routes over long distances.
+
+Groups are placed from the data flow after global placement, by query and
+without typed coordinates. The core is cut into tiles of 300 um, and every
+tile that holds at least 40 placed cells, or at least 8 registers,
+outside the keep-outs gets one group at the median place of those cells.
+The register count brings groups into the strips along the macros' outer
+edges, where the memory port's registers lie among few other cells. The
+keep-outs are the macros with their 10 um halo, the channels between the
+macros of a row (the crossbar and the port 1 address wires run there)
+and the bank output strips. Eight more groups lie over the units where a fix is likeliest:
+four over the host registers (u_host), two over the event engine
+(u_engine) and two over the output stage (u_output), each at the median
+of a west-to-east slice of the unit's cells. The four groups over the host
+registers hold 8 host-domain flip-flops and 32 decode and select gates,
+with 8 inverters and 4 buffers beside them, which covers the register
+field. Detailed placement legalizes the groups with the other cells.
+
+Reach is measured for every register of the design as the distance to the
+nearest spare flip-flop of its own clock domain and to the nearest group.
+
+.. list-table:: Spare budget
+   :header-rows: 1
+
+   * - figure
+     - plan
+   * - groups
+     - about 40 (one per 300 um tile with logic, and 8 over units),
+       158.9 um2 each, about 6,400 um2
+   * - placed area, clock buffers for the spares included
+     - at most 8,000 um2, 1 to 2% of the 0.40 mm2 of placed standard cells
+   * - utilization (cells, taps and macros over the core)
+     - 48.75% in release 1.1, about 48.9% with the spares, under the
+       floorplan check's 49.0%
+
+Every input of a spare gate is tied to its group's tie cell, every output
+is left open, and the gates and tie nets are kept from repair and
+removal. Each spare flip-flop is a sink of its own domain's clock net and
+is left free for the tree builder, so it counts in the tree's spread. A
+flip-flop with a tied clock pin would be an unclocked register to the
+timer's setup check, which the sign-off's constraint check rejects, and
+would save only about 1.3 uW a sink. The flip-flop's functional data
+input is tied low and its reset high (inactive). It is spliced into a scan
+chain of its own domain just ahead of the nearest functional flip-flop,
+so no chain ends on a spare, every scan flip-flop stays on a chain, and a
+fix that uses the flip-flop keeps it on its chain with metal changes
+alone. A group's first flip-flop takes the domain with more registers
+within 300 um of the group, and its second flip-flop the other domain
+where that holds at least a quarter of them. The flip-flops over the host
+registers are all host-domain. Each domain's spare flip-flops hang on
+the net of its clock port, ahead of every clock gate. The qualification ECO locks every spare and neither
+uses nor moves one.
+
+A metal-only fix is made in these steps:
+
+#. The RTL is changed and synthesized again. The new netlist shows the
+   changed registers' input cones, which the fix maps onto spares near
+   the cells that it changes.
+#. A script is written for each revision and runs on that revision's
+   released routed database: for the base revision the routed database of
+   the release, for the qualification revision the database after its
+   ECO. The qualification ECO is never run again, because a new run on a
+   patched base would touch other cells than the shipped ECO did, so the
+   qualification revision would need new base masks while its own frozen
+   check, which starts from the rebuilt base and keeps the logic, would
+   still pass.
+#. The script disconnects the chosen spares' pins from their tie nets,
+   connects them to the functional nets, releases the nets whose pins
+   changed from their wires and routes them again incrementally, keeping
+   every other wire. Hold misses are closed with the spare delay cells and
+   antenna misses with the spare diodes, and the layout is extracted and
+   timed again.
+#. Each fix has its own sign-off configuration, whose frozen start is
+   that revision's released database and whose keep holds base_layers,
+   and it closes at that revision's limits.
+
+Such a fix changes the masks from the li1-to-met1 contact (mcon) upwards:
+met1 to met5 and the vias between them. Diffusion, poly, the local
+interconnect and their contacts stay, since every cell keeps its place.
+
 RTL freeze
 ----------
 
