@@ -45,7 +45,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(ORFS_WORK) VIEWS_DIR=$(abspath $(VIEWS)) NUM_CORES=$(NUM_CORES) $(ORFS_TOOLS)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan_map.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl flow/supply_checks.tcl flow/pins.tcl flow/constraint_checks.tcl
-PLACE_INPUTS := flow/config.mk flow/pins.tcl flow/release_channels.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/constraint_checks.tcl flow/supply_checks.tcl
+PLACE_INPUTS := flow/config.mk flow/pins.tcl flow/release_channels.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_checks.tcl flow/constraint_checks.tcl flow/supply_checks.tcl
 PLACED_DEF := $(RESULTS)/3_place.def
 CTS_INPUTS := flow/config.mk $(ESTIMATES_TCL) flow/macro_pins.tcl flow/clock_leaves.tcl flow/cts_repair.tcl flow/host_latency.tcl \
 	flow/port_buffers.tcl $(FLOW_SDC)
@@ -53,6 +53,8 @@ GRT_INPUTS := flow/config.mk flow/macro_pins.tcl flow/global_route.tcl flow/ante
 ROUTE_INPUTS := flow/config.mk $(ROUTE_TCL)
 FINISH_INPUTS := flow/config.mk flow/gds_pins.py
 FINAL_GDS := $(BUILD)/final/rfseq.gds
+# chain lengths as the spare cells left them
+SCAN_LOG := $(LOGS)/3_3_place_gp.log
 
 # a stage runs again when the content of its inputs changes: each stamp holds their hashes and is
 # rewritten only when they differ
@@ -79,11 +81,11 @@ endef
 	check-floorplan check-clocks check-clocks-fails power-sources picture scan-shift four-state hold-buffers \
 	hold-buffers-cts check-floorplan-routed check-clocks-routed test-checks signoff eco eco-changes hold-buffers-eco \
 	check-clocks-qual equivalence-eco scan-shift-routed scan-shift-eco sram-activity sram-gating sram-gating-fails gate-enables \
-	worst-paths worst-paths-qual eco-violators FORCE
+	worst-paths worst-paths-qual eco-violators spare-report spare-report-placed spare-report-qual FORCE
 all: handoff
 
 # the landing checks: sources and bench, the flow through global placement and what holds it
-ci: function place equivalence early check-floorplan scan-shift four-state test-checks
+ci: function place equivalence early check-floorplan spare-report-placed scan-shift four-state test-checks
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
@@ -258,7 +260,7 @@ $(ECO_GDS): $(STAMPS)/eco.sum
 # instances touched by the ECO, macros and supply wiring against the base, and the hold buffer share
 eco-changes: $(ECO_GDS)
 	python3 scripts/check_eco_changes.py --base $(BUILD)/final/6_final.def --eco $(ECO_FINAL)/6_final.def \
-		--lef $(CELL_LEF) --lef $(SRAM_LEF) --counts $(ECO_COUNTS)
+		--lef $(CELL_LEF) --lef $(SRAM_LEF) --counts $(ECO_COUNTS) --spares 'spare_*'
 
 hold-buffers-eco: $(ECO_GDS)
 	python3 scripts/check_hold_buffers.py --def $(ECO_FINAL)/6_final.def --lef $(CELL_LEF) --lef $(SRAM_LEF)
@@ -434,7 +436,7 @@ $(CHECKS)/scan_routed/netlist.v: $(FINAL_GDS)
 	$(call write_layout_netlist,$(RESULTS)/6_final.odb,$@)
 
 scan-shift: $(SCAN_NETLIST)
-	$(call scan_shift,$(CHECKS)/scan/run,$<,$(LOGS)/3_1_place_gp_skip_io.log)
+	$(call scan_shift,$(CHECKS)/scan/run,$<,$(SCAN_LOG))
 
 four-state:
 	$(call four_state,$(CHECKS)/four_state,$(FOUR_STATE_RTL))
@@ -504,6 +506,34 @@ gate-enables: $(RESULTS)/3_place.odb
 		> $(BUILD)/gate_enables/log.txt 2>&1 || { tail -20 $(BUILD)/gate_enables/log.txt; exit 1; }
 	cat $(BUILD)/gate_enables/report.txt
 
+# spare cells against the list that placement writes of them: kinds, area, reach and the checks of their
+# connections, with a map of the groups. Like check-clocks it reads the layout and builds nothing.
+SPARES ?= build/spares
+SPARE_LIST ?= $(RESULTS)/spare_cells.tsv
+
+# $(1) DEF, $(2) output folder
+define spare_report
+	rm -rf $(2) && mkdir -p $(2)
+	LEF_FILES='$(LEF_FILES)' LIB_FILES='$(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)' \
+		DEF_FILE=$(1) SDC_FILE=constraints/rfseq_func.sdc SPARE_LIST=$(SPARE_LIST) \
+		REPORT=$(2)/report.txt MAP=$(2)/groups.tsv \
+		openroad -no_init -exit scripts/spare_report.tcl > $(2)/report.log 2>&1 || { tail -30 $(2)/report.log; exit 1; }
+	$(call check_logs,$(2)/report.log)
+	LEF_FILES='$(LEF_FILES)' DEF_FILE=$(1) MAP=$(2)/groups.tsv IMAGE_FILE=$(abspath $(2))/spares.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/spare_map.tcl > $(2)/map.log 2>&1 \
+		|| { tail -20 $(2)/map.log; exit 1; }
+	cat $(2)/report.txt
+endef
+
+spare-report: $(FINAL_GDS)
+	$(call spare_report,$(RESULTS)/6_final.def,$(SPARES)/routed)
+
+spare-report-placed: $(RESULTS)/3_place.odb
+	$(call spare_report,$(PLACED_DEF),$(SPARES)/placed)
+
+spare-report-qual: $(ECO_GDS)
+	$(call spare_report,$(ECO_FINAL)/6_final.def,$(SPARES)/qual)
+
 # each own check on its committed bad input
 test-checks:
 	python3 -m pytest -q tests
@@ -514,18 +544,18 @@ SIGNOFF_ARGS ?=
 signoff: handoff $(CHECKS)/scan_routed/netlist.v $(CHECKS)/scan_eco/netlist.v
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
-	for check in check-floorplan-routed hold-buffers check-clocks-routed four-state equivalence scan-shift-routed sram-gating gate-enables; do \
+	for check in check-floorplan-routed hold-buffers check-clocks-routed spare-report four-state equivalence scan-shift-routed sram-gating gate-enables; do \
 		$(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	signoff run $(QUAL_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
-	for check in eco-changes hold-buffers-eco check-clocks-qual equivalence-eco scan-shift-eco; do \
+	for check in eco-changes hold-buffers-eco check-clocks-qual spare-report-qual equivalence-eco scan-shift-eco; do \
 		$(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed"; fi; \
 	exit $$failed
 
 scan-shift-routed: $(CHECKS)/scan_routed/netlist.v
-	$(call scan_shift,$(CHECKS)/scan_routed/run,$<,$(LOGS)/3_1_place_gp_skip_io.log)
+	$(call scan_shift,$(CHECKS)/scan_routed/run,$<,$(SCAN_LOG))
 
 scan-shift-eco: $(CHECKS)/scan_eco/netlist.v
-	$(call scan_shift,$(CHECKS)/scan_eco/run,$<,$(LOGS)/3_1_place_gp_skip_io.log)
+	$(call scan_shift,$(CHECKS)/scan_eco/run,$<,$(SCAN_LOG))

@@ -44,6 +44,17 @@ foreach net [$block getNets] {
 }
 puts "frozen: [llength [lsort -unique $frozen_cells]] cells and the clock nets"
 
+# spare cells stay where they are for later metal-only fixes
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        $inst setPlacementStatus LOCKED
+        lappend spares $inst
+    }
+}
+puts "spare cells locked: [llength $spares]"
+
 # starting point
 remove_fillers
 extract_parasitics -for_timing
@@ -58,6 +69,9 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # fillers back, supply pins joined, and the wiring checked
+foreach inst $spares {
+    $inst setPlacementStatus PLACED
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

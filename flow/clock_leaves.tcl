@@ -4,6 +4,9 @@
 # stands beside the clock pin, so that the gated wire is short and carries no tree.
 source [file join [file dirname [info script]] macro_pins.tcl]
 
+# tie cells beside some cells break npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
 # the tree is built on estimates that follow the slow corner's extraction
 source $::env(ESTIMATES_TCL)
 set block [ord::get_db_block]

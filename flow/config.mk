@@ -44,6 +44,12 @@ export MAX_ROUTING_LAYER = met5
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_PITCH = 300
+export SPARE_TILE_CELLS = 40
+export SPARE_TILE_REGISTERS = 8
+export SPARE_MACRO_MARGIN = 10
+export SPARE_UNITS = u_host:4 u_engine:2 u_output:2
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1

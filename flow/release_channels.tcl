@@ -6,3 +6,6 @@ foreach blockage [$block getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
+
+# tie cells beside some cells break npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

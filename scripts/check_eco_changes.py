@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 import time
@@ -302,6 +303,16 @@ def shape_text(shape):
     return " ".join(words)
 
 
+def compare_spares(base, kinds, pattern):
+    spares = [name for name in base["components"] if fnmatch.fnmatchcase(name, pattern)]
+    failures = [] if spares else [f"the base holds no spare cell named {pattern}"]
+    for kind, names in kinds.items():
+        touched = sorted(name for name in names if fnmatch.fnmatchcase(name, pattern))
+        if touched:
+            failures.append(f"spare cells {kind}: {listed(touched)}")
+    return len(spares), failures
+
+
 def write_counts(path, total, kinds, share):
     lines = [f"base_instances\t{total}"]
     lines += [f"{kind}\t{len(names)}" for kind, names in kinds.items()]
@@ -316,6 +327,7 @@ def main():
     parser.add_argument("--eco", required=True, help="routed DEF after the ECO")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
     parser.add_argument("--counts", required=True, help="file for the counts of touched instances")
+    parser.add_argument("--spares", help="name pattern of the spare cells, which the ECO must leave as they are")
     args = parser.parse_args()
 
     started = time.time()
@@ -354,6 +366,13 @@ def main():
         print(f"FAIL  {problem}")
     print(f"{'FAIL' if problems else 'pass'}  macros ({macros}) keep name, master, location and orientation")
     failures += bool(problems)
+
+    if args.spares:
+        spares, problems = compare_spares(base, kinds, args.spares)
+        for problem in problems:
+            print(f"FAIL  {problem}")
+        print(f"{'FAIL' if problems else 'pass'}  spare cells ({spares}) keep master and place")
+        failures += bool(problems)
 
     counts, problems = compare_supplies(base, eco)
     for problem in problems:

@@ -140,9 +140,9 @@ def test_floorplan_fails_on_rotated_bank(tmp_path):
 ECO_CASES = CASES / "eco"
 
 
-def eco_changes(eco_def, counts):
+def eco_changes(eco_def, counts, *options):
     return run(["python3", "scripts/check_eco_changes.py", "--base", str(ECO_CASES / "base.def"), "--eco", str(eco_def),
-                "--lef", str(CELL_LEF), "--lef", str(ECO_CASES / "ram.lef"), "--counts", str(counts)])
+                "--lef", str(CELL_LEF), "--lef", str(ECO_CASES / "ram.lef"), "--counts", str(counts), *options])
 
 
 def test_eco_changes_pass_at_limit(tmp_path):
@@ -162,6 +162,23 @@ def test_eco_changes_fail_over_limit_with_missing_cell(tmp_path):
     assert "FAIL  4 instances touched, 4.00% of the base, at most 3.0% allowed" in printed(output), output
     assert "1 removed: gate[9]" in output, output
     assert "touched\t4" in counts.read_text()
+
+
+def test_eco_changes_pass_with_spares_left_alone(tmp_path):
+    status, output = eco_changes(ECO_CASES / "eco_at_limit.def", tmp_path / "counts.tsv", "--spares", "gate?1*")
+    assert status == 0, output
+    assert "pass  spare cells (11) keep master and place" in printed(output), output
+
+
+@pytest.mark.parametrize("pattern, message", [
+    ("flop?7?", "FAIL  spare cells moved: flop[7]"),
+    ("gate?5?", "FAIL  spare cells resized: gate[5]"),
+    ("spare_*", "FAIL  the base holds no spare cell named spare_*"),
+])
+def test_eco_changes_fail_on_touched_spare(tmp_path, pattern, message):
+    status, output = eco_changes(ECO_CASES / "eco_at_limit.def", tmp_path / "counts.tsv", "--spares", pattern)
+    assert status == 1, output
+    assert message in printed(output), output
 
 
 def test_eco_changes_fail_on_flipped_macro(tmp_path):
