@@ -50,7 +50,7 @@ PLACED_DEF := $(RESULTS)/3_place.def
 CTS_INPUTS := flow/config.mk $(ESTIMATES_TCL) flow/macro_pins.tcl flow/clock_leaves.tcl flow/cts_repair.tcl flow/host_latency.tcl \
 	flow/port_buffers.tcl $(FLOW_SDC)
 GRT_INPUTS := flow/config.mk flow/macro_pins.tcl flow/global_route.tcl flow/antennas.tcl flow/port_buffers.tcl
-ROUTE_INPUTS := flow/config.mk $(ROUTE_TCL)
+ROUTE_INPUTS := flow/config.mk $(ROUTE_TCL) flow/host_latency.tcl
 FINISH_INPUTS := flow/config.mk flow/gds_pins.py
 FINAL_GDS := $(BUILD)/final/rfseq.gds
 # chain lengths as the spare cells left them

@@ -4,6 +4,7 @@ source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] host_latency.tcl]
+pad_host_tree sky130_fd_sc_hd__clkbuf_8
 
 source [file join [file dirname [info script]] port_buffers.tcl]
 check_port_buffers
