@@ -47,6 +47,25 @@ counts it, of which 50 mW is the 5 mW that the sign-off adds for each
 macro whatever its clocks do; the cells and the macros' own views draw
 22.6 mW, against 66.1 mW in release 1.0.
 
+Spare cells
+-----------
+
+From release 1.2 both revisions carry 846 spare cells in 47 groups for
+later metal-only fixes (specification, Spare cells). None drives
+anything: every spare gate's inputs are tied to its group's tie cell and
+its output is open, and each of the 94 spare flip-flops (78 on core_clk,
+16 on host_clk) has its data input tied low and its reset tied inactive,
+and drives only the scan input of the next flip-flop on its chain. The
+chip sees them only as area, leakage and clock load: 7,468 um2 of cells
+(1.83% of the block's standard cells) and 33 clock buffers of 156 um2
+that drive spare flip-flops alone. At the workload they draw 0.33 mW at
+the spare flip-flops' clock pins and about 0.26 mW more in the clock
+network that reaches them; their leakage is a few nW at the typical
+corner. They sit inside the outline, and the
+pins, pin order, supply pins and timing budgets are unchanged. A later
+fix that uses them changes the block's masks from mcon upwards only, and
+comes with new views of the revision that it fixes.
+
 Clocks and resets
 -----------------
 
@@ -72,11 +91,12 @@ within its share of the chip's 3% budget per rail, and the chip grid above
 must keep its drop down to the block's pins within the rest. The
 sign-off computed the static drop with the supply fed only at those strap
 ends (222 points on vccd1 and 224 on vssd1), the workload's power and
-5 mW for each macro: 0.95% (17.1 mV) on the worse rail in release 1.1
-(1.41%, 25.4 mV, in release 1.0, whose macros were clocked on every
-cycle). The chip's own power budget should take 72.6 mW for the block at
-the workload as the sign-off counts it, 22.6 mW of it from the cells and
-the macros' views and 50 mW from the 5 mW per macro assumed for IR.
+5 mW for each macro: 0.96% (17.3 mV) on the worse rail in release 1.2,
+0.95% in release 1.1 and 1.41% in release 1.0, whose macros were clocked
+on every cycle. The chip's own power budget should take
+73.2 mW for the block at the workload in release 1.2 as the sign-off
+counts it, 23.2 mW of it from the cells and the macros' views and 50 mW
+from the 5 mW per macro assumed for IR.
 
 Pins and neighbours
 -------------------
@@ -95,7 +115,8 @@ Scan
 
 In scan shift, scan_en and test_mode are high and both clock ports run at
 20 MHz. Chains 0 to 6 hold core_clk flip-flops and chain 7 host_clk
-flip-flops. test_mode bypasses the reset synchronizers, turns every clock
+flip-flops, the spare flip-flops of each domain included (from release
+1.2: 936, 913, 917, 916, 922, 912, 931 and 416 flip-flops). test_mode bypasses the reset synchronizers, turns every clock
 gate on and keeps every SRAM deselected. In functional use scan_en and
 test_mode must be tied low.
 

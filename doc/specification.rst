@@ -559,7 +559,16 @@ The tree is built on wire estimates that follow the slow corner's
 extraction rules, and after detailed routing it is evened out again on
 the extracted wires. Estimates from the platform's layer values priced
 long trunks about 20% too high in capacitance and leaf wires far too low
-in resistance, which left the routed tree 0.7 ns wide. Every clock net
+in resistance, which left the routed tree 0.7 ns wide. The routed
+evening-out judges each clock on its own skew. Judged together, as the
+layout tool does for clocks that paths join, a round that brought the
+core tree earlier as a whole moved the host registers out of the core
+range and was taken back, so the spread depended on where the host range
+happened to sit (0.275 to 0.405 ns in release 1.1). After the round the
+host tree's root pads are removed or added, whole pads at a time, until
+the offset of the two trees where the domains meet is back to its value
+before the round, within 0.15 ns, because hold across the domains was
+repaired for that offset. Every clock net
 stays at or under 1.0 ns of transition at the slow corner, the limit of
 the qualification stepping, because the qualification ECO may not touch
 the tree.
@@ -761,4 +770,14 @@ gated ports, the macros' leakage and the new gates, plus 20%). The
 sign-off's power_mw adds the limits' fixed 5 mW a macro, the assumption
 of the IR analysis, and is reported without a bound. The first goal of
 27.06 mW on power_mw lay under that fixed 50 mW, so release 1.1's first
-candidate (commit a230fd7) failed the release bars on it alone.
+candidate (commit a230fd7) failed the release bars on it alone. Release
+1.1 is commit 97dad7c, whose release run passed both revisions.
+
+Release 1.2 adds the spare cells of section Spare cells to the base
+layout, so that either revision can later take a metal-only fix. The
+function, the testbench, the outline, the macro and pin placement and
+every target of release 1.1 stay, its power goal included. The
+qualification revision is the ECO on the new routed base, which locks
+the spares. The routed evening-out of the clock tree now judges each
+clock on its own and trims the host tree back to its offset (section
+Clock tree and scan).

@@ -373,8 +373,8 @@ limit with clock nets and held nets included. On a committed case with one held 
 (``tests/cases/eco/violators_held.*``) the list names it with the case that holds it, where the old
 reading did not, and a missing SPEF stops the target (``make test-checks``).
 
-Release run
------------
+Release candidate a230fd7
+-------------------------
 
 ``make signoff SIGNOFF_ARGS=--release`` as one command on a clean clone of commit a230fd7, with the
 locked files beside it and an empty build folder, at the default 8 threads: both revisions built from
@@ -447,3 +447,32 @@ Shift setup slack fell from 3.836 to 1.334 ns because the gates' enables hold th
 raw pin test_mode selects in shift: the reset net's far ends at the SRAM gates are now the tightest
 ends of its 12.5 ns maximum delay (record *Worst paths*). Functional setup rose with the tree that
 release 1.1 built; its worst path is the interpolator's adder.
+
+Release run
+-----------
+
+With the power goal on the computed power (corrected estimate above) and the pending list empty,
+``make signoff SIGNOFF_ARGS=--release`` ran as one command on a clean clone of commit 97dad7c, with the
+locked files beside it and an empty build folder, at the default 8 threads. Wall time 98 min (sign-off
+runs of another layout shared the machine for part of it); exit status 0. The verdict lines:
+
+.. code-block:: text
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rfseq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  frozen       5 of 5 items passed, 495 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rfseq_qual: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check passed on both revisions, with the same figures as the candidate's: floorplan
+(utilization 48.75%), hold buffers 0.63%, clock report (core 0.405 ns, host 0.166 ns, domains 0.134
+ns apart), four-state outputs, equivalence of the placed and the ECO netlists (EQUIVALENT), scan shift
+through all eight chains, the SRAM gating bench, the gate-enable report, and the ECO check (310
+instances, 0.92%). Nothing in the layout's inputs changed from a230fd7, and at the pinned thread count
+the layouts came out equal: the sign-off's figures equal the candidate's (setup 0.946 ns, hold 0.069
+ns and 0.049 ns, computed power 22.638 and 22.641 mW, power_mw 72.638 and 72.641 mW), and the record
+check found runs/signoff.csv, recorded again on the main build's layouts, unchanged. Release 1.1 is
+commit 97dad7c.

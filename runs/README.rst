@@ -145,7 +145,25 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 0 (DRC, router), LVS clean, no antenna
      - 403,224
      - 48.76%
+   * - 13_spare_cells, base (sign-off: recorded run)
+     - GDS
+     - 0.774 (func), 1.273 (shift)
+     - 0
+     - 0.093 (func and shift)
+     - not recorded
+     - see the release run in the record
+     - 407,013
+     - 48.82%
+   * - 13_spare_cells, qualification (sign-off: recorded run)
+     - GDS after the ECO
+     - 0.774 (func), 1.273 (shift)
+     - 0
+     - 0.073 with 0.06 ns uncertainty (func and shift)
+     - not recorded
+     - see the release run in the record
+     - 407,637
+     - 48.83%
 
 12_worst_paths reads the routed layouts of releases 1.0 and 1.1 (worst setup and hold paths, ten worst
 hold endpoints) and traces why release 1.0's setup slack fell from 0.859 to 0.554 ns; it builds no
-layout.
+layout. 13_spare_cells also gives the worst paths of release 1.2 on the same reading.

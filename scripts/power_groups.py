@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Power at the workload by group, from the sign-off's per-instance power table and its activity file.
 
-Groups: the macros' own power by port (the view charges the same energy on every edge of clk0 and clk1,
+Groups: the spare cells (instances named spare_*, with their leakage apart), the macros' own power by port (the view charges the same energy on every edge of clk0 and clk1,
 so each macro's figure is split by its clock pins' toggle rates), the clock network (tree buffers and
 inverters, SRAM leaves, clock gates), registers and latches, and other logic (fill, tap and decap cells
 included). Exits 1 when a file is missing or a row cannot be read.
@@ -41,6 +41,7 @@ def main():
     rates = read_activity(args.activity)
     groups = defaultdict(float)
     counts = defaultdict(int)
+    spare_leakage = 0.0
     macros = {}
     try:
         with open(args.instances) as handle:
@@ -51,7 +52,10 @@ def main():
                 if "sram" in cell:
                     macros[name] = power
                     continue
-                if CLOCK_CELL.search(cell) or CLOCK_NAME.search(name):
+                if name.startswith("spare_"):
+                    group = "spare cells"
+                    spare_leakage += float(row["leakage_w"]) * 1e3
+                elif CLOCK_CELL.search(cell) or CLOCK_NAME.search(name):
                     group = "clock network"
                 elif REGISTER_CELL.search(cell):
                     group = "registers"
@@ -80,8 +84,9 @@ def main():
     print(f"{'group':32s} {'cells':>7s} {'mW':>9s}")
     print(f"{'macros, port 0 (host)':32s} {len(macros):7d} {ports[0]:9.3f}")
     print(f"{'macros, port 1 (playback)':32s} {len(macros):7d} {ports[1]:9.3f}")
-    for group in ("clock network", "registers", "other logic"):
+    for group in ("clock network", "registers", "other logic", "spare cells"):
         print(f"{group:32s} {counts[group]:7d} {groups[group]:9.3f}")
+    print(f"{'spare cells, leakage alone':32s} {counts['spare cells']:7d} {spare_leakage:9.4f}")
     total = sum(groups.values()) + sum(macros.values())
     print(f"{'total':32s} {'':7s} {total:9.3f}")
     print()
