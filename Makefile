@@ -224,33 +224,53 @@ ECO := build/eco
 ECO_FINAL := $(ECO)/final
 ECO_RESULTS := $(ORFS_WORK)/results/sky130hd/rfseq/qual
 ECO_GDS := $(ECO_FINAL)/rfseq.gds
-ECO_INPUTS := eco/eco.tcl $(ECO_REPAIR) constraints/rfseq_func.sdc constraints/rfseq_qual_func.sdc
+ECO_INPUTS := eco/eco.tcl eco/coupled_nets.tcl $(ECO_REPAIR) constraints/rfseq_func.sdc constraints/rfseq_qual_func.sdc
 ECO_COUNTS := $(ECO_FINAL)/touched_instances.tsv
 RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 FILL_MASTERS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
-# $(1) pass, $(2) start database, $(3) corner, $(4) rules, $(5) hold margin, $(6) further repair options
+# the repair aims under the transition limit by the margin that eco/eco.tcl explains; the coupled pass
+# takes the nets that the sign-off's kind of extraction still reads within 5% of the 1.0 ns limit
+COUPLED_THRESHOLD := 0.95
+COUPLED_TRANSITION := 0.60
+ECO_SETTINGS := ECO_ROUNDS=6 SETUP_MARGIN=0.1 REPAIR_TRANSITION=0.85
+
+# $(1) pass, $(2) start database, $(3) corner, $(4) rules, $(5) hold margin, $(6) further repair options,
+# $(7) further settings
 define eco_pass
 	@mkdir -p $(ECO)/$(1)
 	START_DATABASE=$(2) OUT_DIR=$(ECO)/$(1) QUAL_SDC=constraints/rfseq_qual_func.sdc \
 		CORNER_LIBS='$(SC_DIR)/lib/sky130_fd_sc_hd__$(3).lib $(SRAM_LIB)' RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(4).calibre \
-		PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FILL_CELLS='$(FILL_MASTERS)' ECO_ROUNDS=6 SETUP_MARGIN=0.1 REPAIR_TRANSITION=0.85 \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FILL_CELLS='$(FILL_MASTERS)' $(ECO_SETTINGS) \
 		HOLD_MARGIN=$(5) ECO_ARGS='$(6)' ECO_REPAIR=$(ECO_REPAIR) ESTIMATES_TCL=$(ESTIMATES_TCL) DONT_USE_CELLS='$(SYNTH_DONT_USE)' NUM_CORES=$(NUM_CORES) \
-		$(LAYOUT_RUN) eco/eco.tcl > $(ECO)/$(1)/eco.log 2>&1 || { tail -20 $(ECO)/$(1)/eco.log; exit 1; }
+		$(7) $(LAYOUT_RUN) eco/eco.tcl > $(ECO)/$(1)/eco.log 2>&1 || { tail -20 $(ECO)/$(1)/eco.log; exit 1; }
 	$(call check_logs,$(ECO)/$(1)/eco.log)
+endef
+
+# the sign-off's extraction of the slow pass's layout, by the open tool: nets near the transition limit
+define coupled_nets
+	@mkdir -p $(ECO)/coupled
+	LEF_FILES='$(LEF_FILES)' LIB_FILES='$(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)' \
+		DEF_FILE=$(1) SDC_FILE=constraints/rfseq_qual_func.sdc RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+		NET_THRESHOLD=$(COUPLED_THRESHOLD) NET_LIST=$(ECO)/coupled/nets.txt \
+		openroad -no_init -exit eco/coupled_nets.tcl > $(ECO)/coupled/nets.log 2>&1 || { tail -20 $(ECO)/coupled/nets.log; exit 1; }
+	$(call check_logs,$(ECO)/coupled/nets.log)
+	grep '^coupled nets' $(ECO)/coupled/nets.log
 endef
 
 eco: $(ECO_GDS)
 
 $(STAMPS)/eco.sum: FORCE | $(FINAL_GDS)
-	$(call stamp,$(FINAL_ODB) $(ECO_INPUTS) tools/flow.mk,$(MAKEOVERRIDES))
+	$(call stamp,$(FINAL_ODB) $(ECO_INPUTS) tools/flow.mk,$(ECO_SETTINGS) $(COUPLED_THRESHOLD) $(COUPLED_TRANSITION) $(MAKEOVERRIDES))
 
 $(ECO_GDS): $(STAMPS)/eco.sum
 	rm -rf $(ECO) $(ECO_RESULTS) $(ORFS_WORK)/logs/sky130hd/rfseq/qual
 	mkdir -p $(ECO_FINAL) $(ECO_RESULTS) $(ORFS_WORK)/logs/sky130hd/rfseq/qual
 	$(call start_clock,eco)
 	$(call eco_pass,slow,$(FINAL_ODB),ss_100C_1v60,max,0.0,)
-	$(call eco_pass,fast,$(ECO)/slow/6_final.odb,ff_n40C_1v95,min,0.02,-skip_design)
+	$(call coupled_nets,$(ECO)/slow/6_final.def)
+	$(call eco_pass,coupled,$(ECO)/slow/6_final.odb,ss_100C_1v60,max,0.0,-skip_hold,NET_LIST=$(ECO)/coupled/nets.txt REPAIR_TRANSITION=$(COUPLED_TRANSITION))
+	$(call eco_pass,fast,$(ECO)/coupled/6_final.odb,ff_n40C_1v95,min,0.02,-skip_design)
 	cp $(ECO)/fast/6_final.odb $(ECO)/fast/6_final.def $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=qual do-gds
 	$(call stop_clock,eco)

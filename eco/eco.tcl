@@ -12,8 +12,9 @@ set_propagated_clock [all_clocks]
 # sign-off holds them to the transition limit too
 unset_case_analysis [get_ports test_mode]
 
-# the repair aims 15% under the transition limit, because the sign-off reads some nets from the macros'
-# outputs up to 13% slower than the repair does
+# the repair aims 15% under the transition limit, because the sign-off reads most nets up to 13% slower
+# than the repair does. A few nets with long parallel runs it reads far slower (58 fF against 41 fF,
+# 1.098 ns against 0.762 ns): the coupled pass lists those by the sign-off's kind of extraction.
 set_max_transition $::env(REPAIR_TRANSITION) [current_design]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ESTIMATES_TCL)
@@ -44,16 +45,28 @@ foreach net [$block getNets] {
 }
 puts "frozen: [llength [lsort -unique $frozen_cells]] cells and the clock nets"
 
-# spare cells stay where they are for later metal-only fixes
-set spares {}
+# the frozen cells and the spare cells keep their places: dont_touch alone lets legalization shift a clock
+# buffer beside a new cell, which the frozen check counts as a change of the tree
+set locked {}
+foreach name [lsort -unique $frozen_cells] {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set spares 0
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
         $inst setDoNotTouch 1
-        $inst setPlacementStatus LOCKED
-        lappend spares $inst
+        incr spares
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
 }
-puts "spare cells locked: [llength $spares]"
+puts "locked: [llength $locked] cells of the clock network and the spares ($spares spare cells)"
 
 # starting point
 remove_fillers
@@ -62,14 +75,79 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-source $::env(ECO_REPAIR)
+# a pass on listed nets alone holds every other signal net
+set held {}
+set listed 0
+if {[info exists ::env(NET_LIST)]} {
+    set targeted {}
+    set channel [open $::env(NET_LIST)]
+    foreach line [split [read $channel] \n] {
+        if {![llength $line]} {
+            continue
+        }
+        set net [get_nets -quiet [lindex $line 0]]
+        if {$net eq ""} {
+            utl::error FLW 996 "listed net [lindex $line 0] not found"
+        }
+        dict set targeted [[sta::sta_to_db_net $net] getName] 1
+    }
+    close $channel
+    set listed [dict size $targeted]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch] || [dict exists $targeted [$net getName]]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    puts "listed nets: $listed repaired, [llength $held] other nets held"
+}
+
+# the layout tool may read a listed net under the limit and leave it, so its driver is first made stronger
+# by the next size of its kind that has the same pins, and the change is placed and routed
+if {$listed} {
+    global_route -start_incremental
+    set resized 0
+    dict for {name flag} $targeted {
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[$inst isDoNotTouch] || ![regexp {^(sky130_fd_sc_hd__\w+_)(\d+)$} [[$inst getMaster] getName] -> kind size]} {
+                continue
+            }
+            foreach bigger {2 4 8} {
+                set master [[ord::get_db] findMaster $kind$bigger]
+                if {$bigger > $size && $master ne "NULL"} {
+                    puts "listed net $name: [$inst getName] [[$inst getMaster] getName] to [$master getName]"
+                    $inst swapMaster $master
+                    incr resized
+                    break
+                }
+            }
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route
+    puts "listed nets: $resized drivers resized"
+}
+
+if {![info exists ::env(NET_LIST)] || $listed} {
+    source $::env(ECO_REPAIR)
+}
+foreach net $held {
+    $net setDoNotTouch 0
+}
 
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # fillers back, supply pins joined, and the wiring checked
-foreach inst $spares {
+foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 filler_placement $::env(FILL_CELLS)
