@@ -295,12 +295,12 @@ from the recorded runs:
      - 0.093 (``spare_g28_flop1`` to ``u_bank3.read_data0[11]/SCD``)
    * - qualification, setup, func
      - 0.825
-     - 0.696
+     - 0.697
      - as the base
-     - 0.774
+     - 0.773
    * - qualification, hold, ff_n40C_1v95, 0.06 ns
      - 0.056
-     - 0.062
+     - 0.063
      - ``u_host.access_data[7]`` to ``u_memory_port.macro[8].data[7]/D``, across the domains
      - 0.073 (the scan hop from ``spare_g28_flop1``)
 
@@ -310,3 +310,53 @@ ns before its launch register (0.088 ns of that comes back as reconvergence pess
 the slack that release 1.1 had. The shift path is the same reset tree to the SRAM gates. The worst
 hold ends are scan hops and host-to-core crossings, as before; one scan hop now starts at a spare flop,
 which a fix that uses that flop would change.
+
+Qualification revision
+----------------------
+
+The ECO of release 1.1 on the spare-cell base touched 219 instances and no spare, but a run of the
+sign-off's frozen, electrical and antenna checks on the result failed two of them:
+
+.. code-block:: text
+
+    FAIL  electrical   17 of 19 items passed, 183 s
+            fail slew/func/ss_100C_1v60: 5 pins over; worst u_weight.read_data1[2]$_DFF_P_/D 1.098 ns (at most 1), rebuffer5584/X 1.098 ns (at most 1)
+    FAIL  frozen       4 of 5 items passed, 188 s
+            fail clock_tree: 1 changes: clkbuf_0_host_clk (was sky130_fd_sc_hd__clkbuf_8 on host_clock_pad6500.X at 50.14 981.92 MX, is sky130_fd_sc_hd__clkbuf_8 on host_clock_pad6500.X at 50.6 981.92 MX)
+
+The clock network was kept from repair (dont_touch) but not from legalization, which shifted the host
+tree's root buffer by one site beside a new cell. The ECO now locks every cell of the clock network and
+every spare around the repair and places them again after it.
+
+The two nets over 1.0 ns are a buf_1 from ``u_weight.u_macro/dout1[2]`` to its capture register and a
+hold buffer on the reset tree near the west edge. The layout tool extracts the first at 41 fF and reads
+0.762 ns; the sign-off's extraction gives 58 fF, 42 fF of it coupling to a long parallel neighbour, and
+1.098 ns. On the second both extractions give about 51 fF, and the tool still reads it under 0.75 ns.
+Aiming the whole ECO lower cost too much:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO transition aim
+     - instances touched
+     - nets over 1.0 ns at sign-off
+   * - 0.85 ns (release 1.1)
+     - 219 (0.63%)
+     - 2
+   * - 0.75 ns
+     - 964 (2.76%)
+     - 1 (the reset-tree net, 1.022 ns)
+   * - 0.70 ns
+     - 1,796 (5.15%, over the 3% limit)
+     - not run
+
+The ECO keeps the 0.85 ns aim and adds a pass between the slow and the fast one. The open tool extracts
+the slow pass's layout with the sign-off's rules and lists the nets over 0.95 ns
+(``eco/coupled_nets.tcl``); the pass makes each listed net's driver the next size of its kind and
+repairs the listed nets alone at 0.60 ns, with every other signal net held. On the spare-cell base the
+list held the two nets (1.10 and 1.02 ns) and two input port nets that the ECO keeps from repair
+(``seq_time[37]`` 1.00 ns and ``seq_time[31]`` 0.98 ns, both under the limit at sign-off); the drivers
+went from buf_1 to buf_2 and from clkbuf_1 to clkbuf_2, and on the result only the two port nets are
+listed. The ECO then touched 218 instances (0.63%: 100 added, 110 resized, 8 moved), and the frozen,
+electrical, slack, antenna and routing checks of the qualification revision passed (setup 0.773 ns,
+hold 0.073 ns with 0.06 ns at ff_n40C_1v95).

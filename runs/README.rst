@@ -156,12 +156,12 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 48.82%
    * - 13_spare_cells, qualification (sign-off: recorded run)
      - GDS after the ECO
-     - 0.774 (func), 1.273 (shift)
+     - 0.773 (func), 1.273 (shift)
      - 0
      - 0.073 with 0.06 ns uncertainty (func and shift)
      - not recorded
      - see the release run in the record
-     - 407,637
+     - 407,653
      - 48.83%
 
 12_worst_paths reads the routed layouts of releases 1.0 and 1.1 (worst setup and hold paths, ten worst

@@ -18,18 +18,18 @@ rfseq,timed_endpoints,36454
 rfseq,wire_length_um,3.46545e+06
 rfseq_qual,bench_channel_msps,10
 rfseq_qual,bench_latency_cycles,24
-rfseq_qual,cell_area_um2,407637
-rfseq_qual,computed_power_mw,23.2084
+rfseq_qual,cell_area_um2,407653
+rfseq_qual,computed_power_mw,23.2087
 rfseq_qual,core_area_um2,6.78906e+06
 rfseq_qual,die_area_um2,6.9008e+06
 rfseq_qual,excepted_endpoints,6020
 rfseq_qual,exceptions,12
-rfseq_qual,hold_slack_ns,0.072887
+rfseq_qual,hold_slack_ns,0.072872
 rfseq_qual,latency_spread_cycles,0
 rfseq_qual,max_delays_ns,12.5
 rfseq_qual,period_ns,12.5
-rfseq_qual,power_mw,73.2084
-rfseq_qual,setup_slack_ns,0.773703
+rfseq_qual,power_mw,73.2087
+rfseq_qual,setup_slack_ns,0.77288
 rfseq_qual,synth_cells,26798
 rfseq_qual,timed_endpoints,36454
-rfseq_qual,wire_length_um,3.4665e+06
+rfseq_qual,wire_length_um,3.46658e+06
