@@ -780,4 +780,5 @@ every target of release 1.1 stay, its power goal included. The
 qualification revision is the ECO on the new routed base, which locks
 the spares. The routed evening-out of the clock tree now judges each
 clock on its own and trims the host tree back to its offset (section
-Clock tree and scan).
+Clock tree and scan). Release 1.2 is commit 85d4461, whose
+release run passed both revisions.

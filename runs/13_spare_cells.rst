@@ -360,3 +360,43 @@ went from buf_1 to buf_2 and from clkbuf_1 to clkbuf_2, and on the result only t
 listed. The ECO then touched 218 instances (0.63%: 100 added, 110 resized, 8 moved), and the frozen,
 electrical, slack, antenna and routing checks of the qualification revision passed (setup 0.773 ns,
 hold 0.073 ns with 0.06 ns at ff_n40C_1v95).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release NUM_CORES=8`` ran as one command on a clean clone of commit 85d4461
+(the layout inputs of the candidate 74a11b0, with the ECO's coupled pass), with the locked files beside it
+and an empty build folder, alone on the machine. Wall time 76 min 18 s (``/usr/bin/time``); exit status 0. The verdict lines:
+
+.. code-block:: text
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rfseq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  frozen       5 of 5 items passed, 287 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rfseq_qual: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check passed on both revisions: the floorplan check (utilization 48.82%, every scan flop on a
+chain), hold buffers (0.61% of cell area on both), the clock report (core_clk 0.344 ns and 0.342 ns after
+the ECO, host_clk 0.099 ns, domains 0.074 and 0.073 ns apart where they meet, every SRAM capture register
+after its gated pin), the spare report (0 failed on both: 705 gates tied and open, 94 flops tied, on their
+own clock and inside a chain), four-state outputs (596 samples, none unknown), equivalence of the placed
+and the ECO netlists to the RTL (EQUIVALENT, mode settled), scan shift through all eight chains on the
+routed and the ECO netlists, the SRAM gating bench, the gate-enable report, and the ECO check (218
+instances touched, 0.63%, no spare moved or changed). The hand-off views of both revisions were built
+(build/handoff and build/handoff/qual: database, DEF, GDS, LEF, netlist, the SDC of each mode, and the
+Liberty and SPEF of each corner, each Liberty written in a session of its own).
+
+The layouts equal the candidate's: the sign-off's figures equal runs/signoff.csv (base setup 0.774 ns
+func, hold 0.093 ns, computed power 23.207 mW, power_mw 73.207 mW, cell area 407,013 um2; qualification
+setup 0.773 ns, hold 0.073 ns with 0.06 ns, computed power 23.209 mW), and the record check passed on
+both.
+
+An earlier run of the same command on a clean clone of 85d4461 without the locked files beside it
+(70 min 5 s, exit status 0) ended in ``SIGNOFF PASS rfseq: 29 passed`` and ``SIGNOFF PASS rfseq_qual: 30
+passed``, with the lock check not applicable there, every own check passing and the same figures.

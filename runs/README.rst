@@ -151,7 +151,7 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 0
      - 0.093 (func and shift)
      - not recorded
-     - see the release run in the record
+     - 0 (DRC, router), LVS clean, no antenna (release run in the record)
      - 407,013
      - 48.82%
    * - 13_spare_cells, qualification (sign-off: recorded run)
@@ -160,7 +160,7 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 0
      - 0.073 with 0.06 ns uncertainty (func and shift)
      - not recorded
-     - see the release run in the record
+     - 0 (DRC, router), LVS clean, no antenna (release run in the record)
      - 407,653
      - 48.83%
 
