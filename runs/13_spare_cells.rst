@@ -287,7 +287,7 @@ from the recorded runs:
      - 1.224
      - 1.211
      - ``rst_n`` to ``u_bank3.u_macro_gate1.u_cell/GATE`` through 37 buffers of the reset net
-     - 1.273
+     - 1.272
    * - base, hold, ff_n40C_1v95
      - 0.076
      - 0.102

@@ -147,7 +147,7 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 48.76%
    * - 13_spare_cells, base (sign-off: recorded run)
      - GDS
-     - 0.774 (func), 1.273 (shift)
+     - 0.774 (func), 1.272 (shift)
      - 0
      - 0.093 (func and shift)
      - not recorded
@@ -156,7 +156,7 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 48.82%
    * - 13_spare_cells, qualification (sign-off: recorded run)
      - GDS after the ECO
-     - 0.773 (func), 1.273 (shift)
+     - 0.773 (func), 1.272 (shift)
      - 0
      - 0.073 with 0.06 ns uncertainty (func and shift)
      - not recorded
