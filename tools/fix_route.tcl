@@ -1,0 +1,5 @@
+# routes the nets that a metal-only fix changed, all others being special by then; antenna
+# violations are cured with metal bridges alone, since a fix adds no cell
+global_route -allow_congestion -verbose
+detailed_route -no_timing -bridge_antennas -bottom_routing_layer [lindex [split $::env(FIX_LAYERS) -] 0] \
+    -top_routing_layer [lindex [split $::env(FIX_LAYERS) -] 1] -droute_end_iter 64 -verbose 1
