@@ -35,6 +35,7 @@ SYNTH_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_f
 FLOW_SDC := constraints/rfseq_flow.sdc
 
 include tools/flow.mk
+include tools/fix.mk
 
 # ORFS stages
 ORFS_WORK := $(abspath $(BUILD)/orfs)
@@ -81,7 +82,8 @@ endef
 	check-floorplan check-clocks check-clocks-fails power-sources picture scan-shift four-state hold-buffers \
 	hold-buffers-cts check-floorplan-routed check-clocks-routed test-checks signoff eco eco-changes hold-buffers-eco \
 	check-clocks-qual equivalence-eco scan-shift-routed scan-shift-eco sram-activity sram-gating sram-gating-fails gate-enables \
-	worst-paths worst-paths-qual eco-violators spare-report spare-report-placed spare-report-qual FORCE
+	worst-paths worst-paths-qual eco-violators spare-report spare-report-placed spare-report-qual mute-source mute-synth mute-fix equivalence-mute equivalence-mute-base \
+	equivalence-mute-qual FORCE
 all: handoff
 
 # the landing checks: sources and bench, the flow through global placement and what holds it
@@ -553,6 +555,95 @@ spare-report-placed: $(RESULTS)/3_place.odb
 
 spare-report-qual: $(ECO_GDS)
 	$(call spare_report,$(ECO_FINAL)/6_final.def,$(SPARES)/qual)
+
+# channel mute (release 1.3): the sources of release 1.2 with the patches of eco/mute applied, in a copy
+# whose design.json names the patched files; the fix's configurations and checks read that copy
+MUTE := build/mute
+MUTE_PATCHES := $(sort $(wildcard eco/mute/*.patch))
+MUTE_DESIGN := $(MUTE)/design.json
+MUTE_NETLIST := $(MUTE)/synth/rfseq.v
+
+$(STAMPS)/mute_source.sum: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(wildcard model/*.py) $(wildcard tests/cases/*.*) $(MUTE_PATCHES))
+
+$(MUTE_DESIGN): $(STAMPS)/mute_source.sum
+	rm -rf $(MUTE)/rtl $(MUTE)/model $(MUTE)/tests && mkdir -p $(MUTE)/tests
+	cp -r rtl model $(MUTE)/
+	cp -r tests/cases $(MUTE)/tests/
+	for patch in $(MUTE_PATCHES); do patch -s -p1 -d $(MUTE) -i $(CURDIR)/$$patch || exit 1; done
+	sed -e 's#"rtl/#"$(MUTE)/rtl/#' -e 's#"model/#"$(MUTE)/model/#' -e 's#"tests/cases"#"$(MUTE)/tests/cases"#' \
+		design.json > $@
+
+mute-source: $(MUTE_DESIGN)
+
+include eco/mute_bench.mk eco/mute_checks.mk
+
+# the same synthesis as the base, on the copy; targets that read the patched netlist depend on mute-synth
+mute-synth: $(MUTE_DESIGN)
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(MUTE_DESIGN) SYNTH_DIR=$(MUTE)/synth
+
+# the layout fix on each revision's routed database: the spares of eco/mute/spares.tsv are wired, only
+# the changed nets are routed while every other net is held, and their wiring is spliced in. No cell is
+# added, removed, resized or moved. The qualification revision starts after its ECO, which is not rerun.
+MUTE_FIX := build/mute_fix
+MUTE_LAYERS := met1-met3
+MUTE_FIX_INPUTS := eco/mute/spares.tsv eco/mute/connect.tcl eco/mute/route.tcl eco/mute/splice.py eco/mute/finish.tcl \
+	$(MUTE_ROUTE) tools/fix.mk flow/gds_pins.py
+
+# $(1) revision, $(2) start DEF
+define mute_fix
+	rm -rf $(MUTE_FIX)/$(1) && mkdir -p $(MUTE_FIX)/$(1)
+	LEF_FILES='$(LEF_FILES)' START_DEF=$(2) SPARE_LIST=eco/mute/spares.tsv CHANGED_NETS=$(MUTE_FIX)/$(1)/nets_changed.txt \
+		SPARES_USED=$(MUTE_FIX)/$(1)/spares_used.tsv OUT_DEF=$(MUTE_FIX)/$(1)/connected.def \
+		$(LAYOUT_RUN) eco/mute/connect.tcl > $(MUTE_FIX)/$(1)/connect.log 2>&1 || { tail -20 $(MUTE_FIX)/$(1)/connect.log; exit 1; }
+	$(call check_logs,$(MUTE_FIX)/$(1)/connect.log)
+	LEF_FILES='$(LEF_FILES)' CONNECTED_DEF=$(MUTE_FIX)/$(1)/connected.def CHANGED_NETS=$(MUTE_FIX)/$(1)/nets_changed.txt \
+		FIX_LAYERS=$(MUTE_LAYERS) FIX_ROUTE=$(MUTE_ROUTE) OUT_DEF=$(MUTE_FIX)/$(1)/routed_scratch.def \
+		$(LAYOUT_RUN) eco/mute/route.tcl > $(MUTE_FIX)/$(1)/route.log 2>&1 || { tail -20 $(MUTE_FIX)/$(1)/route.log; exit 1; }
+	python3 eco/mute/splice.py --connected $(MUTE_FIX)/$(1)/connected.def --routed $(MUTE_FIX)/$(1)/routed_scratch.def \
+		--changed $(MUTE_FIX)/$(1)/nets_changed.txt --out $(MUTE_FIX)/$(1)/6_final.def
+	LEF_FILES='$(LEF_FILES)' FIXED_DEF=$(MUTE_FIX)/$(1)/6_final.def OUT_DIR=$(MUTE_FIX)/$(1) \
+		$(LAYOUT_RUN) eco/mute/finish.tcl > $(MUTE_FIX)/$(1)/finish.log 2>&1 || { tail -20 $(MUTE_FIX)/$(1)/finish.log; exit 1; }
+	$(call check_logs,$(MUTE_FIX)/$(1)/finish.log)
+	grep -q 'wiring faults 0$$' $(MUTE_FIX)/$(1)/finish.log
+	grep -q 'Found 0 net violations' $(MUTE_FIX)/$(1)/finish.log
+	rm -rf $(ORFS_WORK)/*/sky130hd/rfseq/mute_$(1)
+	mkdir -p $(ORFS_WORK)/results/sky130hd/rfseq/mute_$(1) $(ORFS_WORK)/logs/sky130hd/rfseq/mute_$(1)
+	cp $(MUTE_FIX)/$(1)/6_final.def $(MUTE_FIX)/$(1)/6_final.odb $(ORFS_WORK)/results/sky130hd/rfseq/mute_$(1)/
+	$(ORFS) FLOW_VARIANT=mute_$(1) do-gds
+	python3 flow/gds_pins.py --in $(ORFS_WORK)/results/sky130hd/rfseq/mute_$(1)/6_final.gds --out $(MUTE_FIX)/$(1)/rfseq.gds
+	$(call write_layout_netlist,$(MUTE_FIX)/$(1)/6_final.odb,$(MUTE_FIX)/$(1)/netlist.v)
+endef
+
+$(STAMPS)/mute_fix_base.sum: FORCE | $(FINAL_GDS)
+	$(call stamp,$(RESULTS)/6_final.def $(MUTE_FIX_INPUTS),$(MUTE_LAYERS))
+
+$(MUTE_FIX)/base/rfseq.gds: $(STAMPS)/mute_fix_base.sum
+	$(call start_clock,mute_fix_base)
+	$(call mute_fix,base,$(RESULTS)/6_final.def)
+	$(call stop_clock,mute_fix_base)
+
+$(STAMPS)/mute_fix_qual.sum: FORCE | $(ECO_GDS)
+	$(call stamp,$(ECO_FINAL)/6_final.def $(MUTE_FIX_INPUTS),$(MUTE_LAYERS))
+
+$(MUTE_FIX)/qual/rfseq.gds: $(STAMPS)/mute_fix_qual.sum
+	$(call start_clock,mute_fix_qual)
+	$(call mute_fix,qual,$(ECO_FINAL)/6_final.def)
+	$(call stop_clock,mute_fix_qual)
+
+# the patched RTL's netlist, which both fixed revisions are compared with
+$(MUTE_FIX)/rfseq_synth.v: mute-synth
+	@mkdir -p $(@D)
+	cmp -s $(MUTE_NETLIST) $@ || cp $(MUTE_NETLIST) $@
+
+mute-fix: $(MUTE_FIX)/base/rfseq.gds $(MUTE_FIX)/qual/rfseq.gds $(MUTE_FIX)/rfseq_synth.v
+
+# each fixed netlist against the patched RTL, with the reference written from the copy's design.json
+equivalence-mute: mute-fix
+	$(MAKE) --no-print-directory DESIGN_JSON=$(MUTE_DESIGN) equivalence-mute-base equivalence-mute-qual
+
+equivalence-mute-base equivalence-mute-qual: equivalence-mute-%:
+	$(call equivalence_check,$(BUILD)/equivalence/mute_$*,$(MUTE_FIX)/$*/netlist.v,$(MUTE)/synth/stages)
 
 # each own check on its committed bad input
 test-checks:

@@ -175,6 +175,13 @@ its ready is high, and the next access is accepted no earlier than the
 cycle after that handshake. The response time is not fixed. A register
 access answers within 4 host cycles, a memory access within 12.
 
+While no access is in progress and neither domain is in reset, the port
+raises its readies at the first host edge that samples the access's valid
+signals high (both s_axi_awvalid and s_axi_wvalid for a write), and the
+handshake is sampled at the next host edge. Counting in core edges, an
+access whose valid signals rise just after host edge X is therefore
+accepted at edge X + 4.
+
 Responses are OKAY (0) for a completed access, SLVERR (2) for a refused
 memory write or an access cut short by a core reset, and DECERR (3) for an
 address that maps to nothing. A refused or unmapped write changes nothing.
@@ -233,6 +240,11 @@ Register map
      - RO
      - 0
      - timebase bits 47:32 as captured by the last TIME_LOW read
+   * - 0x001C
+     - MUTE
+     - RW
+     - 0, see Channel mute
+     - bit c mutes channel c for c = 0 to 7, bits 31:8 read zero (from release 1.3)
    * - 0x0100 + 4 (8p + k)
      - COEF_p_k
      - RW
@@ -254,9 +266,11 @@ Register map
      -
      - shadow waveform words, word w at 0x8000 + 4w (bank w mod 8, row w div 8)
 
-Any other address, including COEF_p_k for k of TAPS or more, is unmapped
-(DECERR). A write to ID, STATUS, TIME_LOW or TIME_HIGH is answered OKAY and
-changes nothing. Register writes honour the byte strobes. A memory write with a
+Any other address is unmapped (DECERR), among them 0x0018, 0x00FC, 0x0180
+and COEF_p_k for k of TAPS or more. A write to ID, STATUS, TIME_LOW or
+TIME_HIGH is answered OKAY and changes nothing. Register writes honour the
+byte strobes. A MUTE write changes MUTE only when s_axi_wstrb[0] is set,
+and its other strobes and data bits 31:8 are ignored. A memory write with a
 byte strobe clear leaves that byte unchanged.
 
 A TIME_LOW read returns the value of the frame that holds the core edge at
@@ -290,7 +304,7 @@ R + 8k to R + 8k + 7 returns L + k.
      - copy of ERROR.LATE
    * - 15:8
      - GATES
-     - unblank[7:0]
+     - unblank[7:0], so a muted channel reads 0
    * - 22:16
      - RECORD
      - index of the record the engine reads or has armed
@@ -343,7 +357,50 @@ channel in that time. acq_marker is high at the edges T + 24 to T + 31 of
 a record with the marker bit. m_axis_tdata and m_axis_tid are zero
 whenever m_axis_tvalid is low. m_axis_tvalid, m_axis_tdata, m_axis_tid,
 unblank and acq_marker are low while the core domain is in reset and from
-the moment rst_n falls.
+the moment rst_n falls. This holds for every channel whose MUTE bit is
+clear, and MUTE changes it as follows.
+
+Channel mute
+~~~~~~~~~~~~
+
+While MUTE bit c is set, every sample of channel c carries m_axis_tdata
+zero and unblank[c] is low. m_axis_tvalid, m_axis_tid, acq_marker, the
+other channels and the timing of every event are unchanged. The channel's
+events play on unseen, so a channel whose bit is cleared in mid-pulse
+resumes with the sample that its pulse has reached, and the samples of the
+muted stretch are lost.
+
+A MUTE write whose handshake is sampled at host edge H takes effect at
+core edge E = H + 3. A read accepted after the write's response returns
+the new value. A sample sampled at edge E + 1 or later uses the new value,
+and an earlier one the old value. unblank[c] changes only at the edges at
+which a sample of channel c is sampled, and at each such edge it is high
+when the gate of the rule above is high and the sample's MUTE bit c is
+clear. A write that sets bit c therefore takes unblank[c] low at the first
+sample of channel c after E, and a write that clears bit c raises it at
+the first sample of channel c after E that falls in an open gate. A write
+presented to an idle port just after host edge X takes effect at
+E = X + 7.
+
+.. list-table:: MUTE and the resets
+   :header-rows: 1
+
+   * - event
+     - MUTE
+   * - core reset alone
+     - kept
+   * - host reset alone
+     - kept
+   * - a host edge at which both domains are in reset
+     - cleared at that edge
+   * - power-up
+     - undefined until both domains have been in reset together
+
+A domain is in reset at the edges after the one at which it enters reset,
+up to and including the one at which it leaves it (Clocks, resets and
+modes in the specification). Both reset pins held low together for four
+host cycles clear MUTE. With MUTE at 0 every port and register behaves as
+in release 1.2.
 
 Requests that meet
 ------------------
@@ -380,13 +437,19 @@ Requests that meet
    * - several channels need one bank in one cycle
      - no sample is late, and the order of service is free (see below)
    * - core reset alone
-     - playback stops, swap cancelled, active half and host registers kept; pending memory access ends with SLVERR
+     - playback stops, swap cancelled, active half, host registers and MUTE kept; pending memory access ends with SLVERR
    * - host reset alone
-     - host registers cleared, playback continues, active half kept
+     - host registers other than MUTE cleared, playback continues, active half kept
    * - both resets together
      - everything cleared, active half 0
    * - first access after a reset
      - accepted within four host cycles after both domains are out of reset
+   * - MUTE write whose effect edge is the edge before channel c's first sample of an event (E = T + c + 23)
+     - the new value applies to that sample. A set bit gives zero data and no rise of unblank[c] for the event, a cleared bit lets unblank[c] rise with the first sample
+   * - MUTE write that clears bit c with E one edge before a sample of channel c in an open gate
+     - unblank[c] rises with that sample
+   * - MUTE write that sets bit c with E one edge before the first sample of an event that follows another on channel c without a break
+     - unblank[c] falls with that sample, and the earlier event's samples before it are played
    * - core reset asserted during a memory write
      - written whole or not at all, as the edge at which the core domain enters reset decides (AXI4-Lite port). Other SRAM words are unchanged
 

@@ -69,10 +69,10 @@ low as soon as rst_n falls.
        a memory completes with SLVERR.
    * - host reset alone
      - Clears the AXI4-Lite state and the host registers (coefficients and
-       the sticky error bit included). Playback, a pending swap and the
-       active half are kept.
+       the sticky error bit included) other than MUTE. Playback, a pending
+       swap and the active half are kept.
    * - both resets together
-     - As both of the above, and the active half returns to 0.
+     - As both of the above, and the active half and MUTE return to 0.
 
 The SRAM macros sample their inputs on the clock edge. Because the reset
 that clears the memory port's address and control registers is synchronous
@@ -371,13 +371,85 @@ Output stage
 
 m_axis_tdata carries {zQ, zI} and m_axis_tid the channel. The stream
 carries one sample per cycle in slot order while the stream runs, and zero
-for a channel that is silent.
+for a channel that is silent or muted.
 
 unblank[c] opens with channel c's first sample of an event and stays open
 for 4 * (2L + TAPS - 1) frames, which covers the pulse of L words and the
 filter's tail. A new event on the channel keeps the gate open and restarts
 that count. acq_marker is high for one frame starting with the position of
 channel 0's first sample of the record, whether or not any mask bit is set.
+
+Channel mute
+------------
+
+A parallel-transmit system must be able to take one channel out of a
+running scan, for example when the monitor of its amplifier trips, without
+stopping the other channels or rewriting the event table. From release 1.3
+the host register MUTE does this at the output stage. While bit c is set,
+channel c's samples on the stream are replaced by zero and unblank[c] is
+held low. The channel's events, fetches, interpolation and timing go on
+unchanged behind the output stage, so a channel whose bit is cleared in
+mid-pulse resumes with the sample that its pulse has reached.
+m_axis_tvalid, m_axis_tid, acq_marker, the other channels and the latency
+of every event are unchanged, and with MUTE at 0 the block behaves as
+release 1.2 at every port and register.
+
+.. list-table:: MUTE (0x001C)
+   :header-rows: 1
+
+   * - bits
+     - access
+     - function
+   * - 7:0
+     - RW
+     - bit c mutes channel c
+   * - 31:8
+     - RO
+     - zero, writes ignored
+
+A write changes MUTE only when its byte strobe 0 is set. Reads and writes
+of 0x001C answer OKAY. The register is decoded at its own word alone, so
+0x0018, 0x00FC, 0x0180 and every other address that release 1.2 leaves
+unmapped still answer DECERR.
+
+Effect edge
+~~~~~~~~~~~
+
+Edges are counted in core cycles, and every other core edge is a host
+edge. Let H be the edge at which the write's handshake is sampled. MUTE
+takes the new value at the next host edge, H + 2. The stream and gate
+registers use it from the next core edge, the effect edge E = H + 3, so a
+sample registered at E or later carries the new value and one registered
+earlier the old one. A sample registered at E is sampled at the ports at
+E + 1.
+
+The output register loads unblank[c] only at the edges at which it loads
+a sample of channel c, in slot c, as in release 1.2. At each such edge from
+E on it loads the channel's gate AND NOT MUTE[c]. A write that sets bit c
+therefore closes unblank[c] at the first slot c edge at or after E, and a
+write that clears it opens unblank[c] again at the first slot c edge at or
+after E at which the gate is open. STATUS.GATES shows the unblank outputs,
+so a muted channel reads 0 there.
+
+Where the first sample of an event, or a due rise of the gate, is
+registered at E itself, the new value applies. A write that sets bit c at
+the edge of channel c's first sample mutes that sample, and the gate does
+not rise with it. A write that clears the bit there lets the pulse and its
+gate start as in release 1.2. A sample of the same event registered one
+edge earlier, on channel c - 1, still follows the old value.
+
+Resets
+~~~~~~
+
+MUTE is a safety setting, because a restart of the host software must not
+unmute a channel whose amplifier tripped. It keeps its value through a core
+reset alone and through a host reset alone. It is cleared only at a
+host_clk edge at which both domains are in reset (both synchronized resets
+asserted), as the active half is. The clear is synchronous, because the
+spare flip-flops that hold MUTE keep their reset pins tied inactive. At
+power-up MUTE is undefined until both resets have been asserted together.
+While the core domain is in reset the stream and the gates are low
+whatever MUTE holds.
 
 Latency
 -------
