@@ -36,6 +36,18 @@ foreach name $inputs {
         }
     }
 }
+
+# optional list of the spare pins that a metal fix connects
+set fix_list ""
+if {[info exists ::env(SPARES_USED)] && [string trim $::env(SPARES_USED)] ne ""} {
+    set fix_list [string trim $::env(SPARES_USED)]
+    if {![file readable $fix_list]} {
+        fail "input SPARES_USED: cannot read $fix_list"
+    }
+    if {![info exists ::env(SPARE_UNITS)] || [string trim $::env(SPARE_UNITS)] eq ""} {
+        fail "input SPARE_UNITS not set, which the stock by region needs with SPARES_USED"
+    }
+}
 if {$failed} {
     finish
 }
@@ -143,6 +155,51 @@ if {![dict size $spares]} {
     finish
 }
 
+# fix list
+set used {}
+set fix_faults {}
+set fix_pins 0
+if {$fix_list ne ""} {
+    set columns {spare pin net purpose}
+    set channel [open $fix_list]
+    set header [split [string trimright [gets $channel] \r] \t]
+    if {$header ne $columns} {
+        lappend fix_faults "fix list header \"[join $header { }]\", \"[join $columns { }]\" expected"
+    }
+    set number 1
+    while {$header eq $columns && [gets $channel line] >= 0} {
+        incr number
+        set line [string trimright $line \r]
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != [llength $columns] || "" in [lrange $fields 0 2]} {
+            lappend fix_faults "fix list line $number unparsed: $line"
+            continue
+        }
+        lassign $fields name pin net
+        if {![dict exists $spares $name]} {
+            lappend fix_faults "$name in the fix list, not a spare cell of the DEF"
+            continue
+        }
+        if {[[dict get $spares $name inst] findITerm $pin] eq "NULL"} {
+            lappend fix_faults "$name in the fix list has no pin $pin"
+            continue
+        }
+        if {[dict exists $used $name $pin]} {
+            lappend fix_faults "$name $pin listed twice in the fix list"
+            continue
+        }
+        dict set used $name $pin $net
+        incr fix_pins
+    }
+    close $channel
+    if {$header eq $columns && !$fix_pins} {
+        lappend fix_faults "fix list names no spare pin"
+    }
+}
+
 # cells and area by kind
 set groups {}
 set kinds {}
@@ -162,6 +219,59 @@ foreach master [lsort [dict keys $kinds]] {
 }
 say [format "%-32s %6d %10.1f" "all spares" [dict size $spares] $spare_area]
 say ""
+
+# stock left by the fix. Placement numbers the grid groups first and then the groups over units in the
+# order of SPARE_UNITS, which gives each group its region.
+if {$fix_list ne ""} {
+    set units {}
+    foreach entry $::env(SPARE_UNITS) {
+        if {![regexp {^([^:]+):(\d+)$} $entry -> unit count]} {
+            fail "SPARE_UNITS entry $entry unparsed"
+            continue
+        }
+        lappend units $unit $count
+    }
+    set ordered [lsort -dictionary [dict keys $groups]]
+    set next [expr {[llength $ordered] - [tcl::mathop::+ 0 {*}[dict values $units]]}]
+    if {$next < 0} {
+        fail "SPARE_UNITS places [expr {[llength $ordered] - $next}] groups over units, the spare list has [llength $ordered] groups"
+        set next 0
+    }
+    set regions [dict create grid [lrange $ordered 0 [expr {$next - 1}]]]
+    dict for {unit count} $units {
+        dict set regions $unit [lrange $ordered $next [expr {$next + $count - 1}]]
+        incr next $count
+    }
+    set domains [lsort -unique [lmap entry [dict values $spares] {
+        if {[dict get $entry kind] ne "flop"} continue
+        dict get $entry domain
+    }]]
+
+    say "stock left by the fix ($fix_list): [dict size $used] spares used, [expr {[dict size $spares] - [dict size $used]}] left"
+    say [format "%-32s %6s %6s %6s" master cells used left]
+    foreach master [lsort [dict keys $kinds]] {
+        set names [dict keys [dict filter $spares script {name entry} {expr {[dict get $entry master] eq $master}}]]
+        set taken [llength [lmap name $names {if {![dict exists $used $name]} continue; set name}]]
+        say [format "%-32s %6d %6d %6d" $master [llength $names] $taken [expr {[llength $names] - $taken}]]
+    }
+    say ""
+    say [format "%-10s %6s %6s %6s %6s  %s" region groups cells used left "flops left by domain"]
+    dict for {region members} $regions {
+        set names [concat {*}[lmap group $members {dict get $groups $group}]]
+        set taken [llength [lmap name $names {if {![dict exists $used $name]} continue; set name}]]
+        set flops_left [lmap domain $domains {
+            set free [lmap name $names {
+                if {[dict exists $used $name] || [dict get $spares $name kind] ne "flop"
+                        || [dict get $spares $name domain] ne $domain} continue
+                set name
+            }]
+            string cat $domain " " [llength $free]
+        }]
+        say [format "%-10s %6d %6d %6d %6d  %s" $region [llength $members] [llength $names] $taken \
+            [expr {[llength $names] - $taken}] [join $flops_left {, }]]
+    }
+    say ""
+}
 
 # standard-cell area leaves out macros and the physical-only cells; utilization counts like the floorplan check
 set cell_area 0.0
@@ -248,10 +358,11 @@ say [format "clock buffers driving spare flops only: %d, %.1f um2%s" [llength $s
     [expr {[llength $spare_buffers] ? " ([join [lrange [lmap inst $spare_buffers {$inst getName}] 0 4] {, }])" : ""}]]
 
 # reach: Manhattan distance between cell centres, from each functional register to the nearest spare flop
-# of its own clock and to the nearest group, whose position is the mean of its cells
+# of its own clock and to the nearest group, whose position is the mean of its cells. After a fix only the
+# flops that it left count.
 set flop_places {}
 dict for {name entry} $spares {
-    if {[dict get $entry kind] eq "flop"} {
+    if {[dict get $entry kind] eq "flop" && ![dict exists $used $name]} {
         foreach clock [clocks_at $name/CLK] {
             dict lappend flop_places $clock [dict get $entry centre]
         }
@@ -288,7 +399,8 @@ proc rank {sorted fraction} {
     lindex $sorted [expr {max(0, int(ceil($fraction * [llength $sorted])) - 1)}]
 }
 say ""
-say "reach from the functional registers, um (Manhattan, cell centres, nearest-rank percentiles)"
+say "reach from the functional registers, um (Manhattan, cell centres, nearest-rank percentiles)[expr {
+    $fix_list ne "" ? ", to the spare flops left by the fix" : ""}]"
 say [format "%-9s %9s %-11s %8s %8s %8s  %s" clock registers nearest median p95 max "worst register"]
 foreach clock [lsort [dict keys $reach]] {
     set registers [dict get $reach $clock]
@@ -336,6 +448,25 @@ if {![llength $list_faults]} {
     say "pass  spare list: [dict size $listed] spares, each in the DEF with its master"
 }
 
+# fix pins on their listed nets, with names compared without the DEF's escapes
+if {$fix_list ne ""} {
+    set faults $failed
+    foreach text $fix_faults {
+        fail $text
+    }
+    dict for {name pins} $used {
+        dict for {pin listed_net} $pins {
+            set net [[[dict get $spares $name inst] findITerm $pin] getNet]
+            if {$net eq "NULL" || [string map {\\ ""} [$net getName]] ne [string map {\\ ""} $listed_net]} {
+                fail "$name $pin [where $net], $listed_net in the fix list"
+            }
+        }
+    }
+    if {$failed == $faults} {
+        say "pass  fix list: $fix_pins pins of [dict size $used] spares on their listed nets"
+    }
+}
+
 # spare gates: every input tied, every output open
 set gates 0
 set faults $failed
@@ -347,6 +478,9 @@ dict for {name entry} $spares {
     foreach iterm [[dict get $entry inst] getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
+        if {[dict exists $used $name $pin]} {
+            continue
+        }
         if {[$iterm isInputSignal] && ![llength [tie_pins $net]]} {
             fail "$name input $pin [where $net], not driven by a tie cell"
         }
@@ -365,7 +499,8 @@ dict for {name entry} $spares {
 if {!$gates} {
     fail "no spare gate found"
 } elseif {$failed == $faults} {
-    say "pass  spare gates: $gates with every input on a tie cell and every output open"
+    say "pass  spare gates: $gates with every input on a tie cell and every output open[expr {
+        $fix_list ne "" ? ", but for the pins of the fix list" : ""}]"
 }
 
 # spare flops: tied data and reset, own clock, on a chain between two flops
@@ -443,10 +578,10 @@ dict for {name entry} $spares {
     foreach iterm [$inst getITerms] {
         dict set pins [[$iterm getMTerm] getName] [$iterm getNet]
     }
-    if {"LO" ni [tie_pins [dict get $pins D]]} {
+    if {![dict exists $used $name D] && "LO" ni [tie_pins [dict get $pins D]]} {
         fail "$name D [where [dict get $pins D]], not on a tie LO net"
     }
-    if {"HI" ni [tie_pins [dict get $pins RESET_B]]} {
+    if {![dict exists $used $name RESET_B] && "HI" ni [tie_pins [dict get $pins RESET_B]]} {
         fail "$name RESET_B [where [dict get $pins RESET_B]], not on a tie HI net"
     }
     set domain [dict get $entry domain]
@@ -478,7 +613,8 @@ dict for {name entry} $spares {
 if {!$flops} {
     fail "no spare flop found"
 } elseif {$failed == $faults} {
-    say "pass  spare flops: $flops tied, clocked by their own domain and inside a scan chain"
+    say "pass  spare flops: $flops tied[expr {$fix_list ne "" ? " but for the pins of the fix list" : ""}],\
+        clocked by their own domain and inside a scan chain"
 }
 say [string map {\\ ""} [format "longest scan hop at a spare flop: %.1f um, %s to %s" {*}$longest_hop]]
 

@@ -28,7 +28,7 @@ def need(path):
     assert Path(path).is_file(), f"{path} is missing: run the flow through placement first"
 
 
-def report(def_file, folder, spare_list=SPARE_LIST):
+def report(def_file, folder, spare_list=SPARE_LIST, **more):
     need(def_file)
     need(VIEWS / f"{SRAM}.lef")
     lefs = [FLOW_HOME / "platforms" / "sky130hd" / "lef" / name for name in ("sky130_fd_sc_hd.tlef", "sky130_fd_sc_hd_merged.lef")]
@@ -36,7 +36,7 @@ def report(def_file, folder, spare_list=SPARE_LIST):
                LEF_FILES=" ".join(str(lef) for lef in lefs + [VIEWS / f"{SRAM}.lef"]),
                LIB_FILES=f"{KIT_DIR / 'lib' / 'sky130_fd_sc_hd__ss_100C_1v60.lib'} {VIEWS / f'{SRAM}_TT_1p8V_25C.lib'}",
                DEF_FILE=def_file, SDC_FILE=ROOT / "constraints" / "rfseq_func.sdc", SPARE_LIST=spare_list,
-               REPORT=folder / "report.txt", MAP=folder / "map.tsv")
+               REPORT=folder / "report.txt", MAP=folder / "map.tsv", **more)
 
 
 def printed(output):
@@ -47,6 +47,13 @@ def spares():
     need(SPARE_LIST)
     with open(SPARE_LIST) as listing:
         return list(csv.DictReader(listing, delimiter="\t"))
+
+
+def spare_units():
+    for line in (ROOT / "flow" / "config.mk").read_text().splitlines():
+        if line.startswith("export SPARE_UNITS = "):
+            return line.split("=", 1)[1].strip()
+    raise AssertionError("flow/config.mk sets no SPARE_UNITS")
 
 
 def broken_copy(folder, case, **fill):
@@ -173,3 +180,65 @@ def test_report_fails_on_missing_list(tmp_path):
     status, output = report(PLACED_DEF, tmp_path, spare_list=missing)
     assert status == 1, output[-3000:]
     assert f"FAIL  input SPARE_LIST: cannot read {missing}" in printed(output), output[-3000:]
+
+
+# a small fix on the spares of the placed design, with its list of used pins
+
+@pytest.fixture(scope="module")
+def fixed_def(tmp_path_factory):
+    need(PLACED_DEF)
+    need(SPARE_LIST)
+    fixed = tmp_path_factory.mktemp("fix") / "fixed.def"
+    with open(fixed, "w") as out:
+        subprocess.run(["sed", "-f", str(CASES / "fix_connect.sed"), str(PLACED_DEF)], stdout=out, check=True)
+    return fixed
+
+
+def fix_report(fixed_def, folder, case):
+    return report(fixed_def, folder, SPARES_USED=CASES / case, SPARE_UNITS=spare_units())
+
+
+def test_fix_report_passes_with_its_list(fixed_def, tmp_path):
+    status, output = fix_report(fixed_def, tmp_path, "fix_used.tsv")
+    assert status == 0, output[-3000:]
+    lines = printed(output)
+    assert "spare report: 0 failed" in lines, output[-3000:]
+    assert "pass  fix list: 6 pins of 3 spares on their listed nets" in lines
+    listed = spares()
+    assert f"stock left by the fix ({CASES / 'fix_used.tsv'}): 3 spares used, {len(listed) - 3} left" in lines
+    rows = {line.split()[0]: line.split()[1:] for line in lines if line.startswith(("sky130_fd_sc_hd__", "grid ", "u_"))}
+    assert rows["sky130_fd_sc_hd__nand2_1"][-3:] == ["94", "1", "93"]
+    assert rows["sky130_fd_sc_hd__xor2_1"][-3:] == ["47", "0", "47"]
+    units = dict(entry.split(":") for entry in spare_units().split())
+    groups = sorted({row["group"] for row in listed})
+    grid = len(groups) - sum(int(count) for count in units.values())
+    grid_cells = sum(row["group"] in groups[:grid] for row in listed)
+    assert rows["grid"][:4] == [str(grid), str(grid_cells), "3", str(grid_cells - 3)]
+    for unit, count in units.items():
+        assert rows[unit][0] == count and rows[unit][2] == "0", unit
+
+
+def test_fix_report_fails_on_wrong_net(fixed_def, tmp_path):
+    status, output = fix_report(fixed_def, tmp_path, "fix_wrong_net.tsv")
+    assert status == 1, output[-3000:]
+    lines = printed(output)
+    assert "FAIL  spare_g00_nand0 A on net fix_toggle_n, spare_g00_zero in the fix list" in lines, output[-3000:]
+    assert "spare report: 1 failed" in lines
+
+
+def test_fix_report_fails_on_unknown_spare_and_unlisted_pin(fixed_def, tmp_path):
+    status, output = fix_report(fixed_def, tmp_path, "fix_incomplete.tsv")
+    assert status == 1, output[-3000:]
+    lines = printed(output)
+    assert "FAIL  spare_g00_nand2 in the fix list, not a spare cell of the DEF" in lines, output[-3000:]
+    assert "FAIL  spare_g00_nand0 input A on net fix_toggle_n, not driven by a tie cell" in lines, output[-3000:]
+    assert "spare report: 2 failed" in lines
+
+
+def test_fix_report_fails_without_its_inputs(tmp_path):
+    missing = tmp_path / "no_such.tsv"
+    status, output = report(PLACED_DEF, tmp_path, SPARES_USED=missing, SPARE_UNITS="")
+    assert status == 1, output[-3000:]
+    lines = printed(output)
+    assert f"FAIL  input SPARES_USED: cannot read {missing}" in lines, output[-3000:]
+    assert "FAIL  input SPARE_UNITS not set, which the stock by region needs with SPARES_USED" in lines
