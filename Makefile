@@ -586,7 +586,7 @@ mute-synth: $(MUTE_DESIGN)
 # the changed nets are routed while every other net is held, and their wiring is spliced in. No cell is
 # added, removed, resized or moved. The qualification revision starts after its ECO, which is not rerun.
 MUTE_FIX := build/mute_fix
-MUTE_LAYERS := met1-met3
+MUTE_LAYERS := met1-met4
 MUTE_FIX_INPUTS := eco/mute/spares.tsv eco/mute/connect.tcl eco/mute/route.tcl eco/mute/splice.py eco/mute/finish.tcl \
 	$(MUTE_ROUTE) tools/fix.mk flow/gds_pins.py
 
@@ -601,7 +601,8 @@ define mute_fix
 		FIX_LAYERS=$(MUTE_LAYERS) FIX_ROUTE=$(MUTE_ROUTE) OUT_DEF=$(MUTE_FIX)/$(1)/routed_scratch.def \
 		$(LAYOUT_RUN) eco/mute/route.tcl > $(MUTE_FIX)/$(1)/route.log 2>&1 || { tail -20 $(MUTE_FIX)/$(1)/route.log; exit 1; }
 	python3 eco/mute/splice.py --connected $(MUTE_FIX)/$(1)/connected.def --routed $(MUTE_FIX)/$(1)/routed_scratch.def \
-		--changed $(MUTE_FIX)/$(1)/nets_changed.txt --out $(MUTE_FIX)/$(1)/6_final.def
+		--changed $(MUTE_FIX)/$(1)/nets_changed.txt --start $(2) --out $(MUTE_FIX)/$(1)/6_final.def \
+		--tech-lef $(firstword $(LEF_FILES)) --masks $(MUTE_FIX)/$(1)/masks_changed.txt
 	LEF_FILES='$(LEF_FILES)' FIXED_DEF=$(MUTE_FIX)/$(1)/6_final.def OUT_DIR=$(MUTE_FIX)/$(1) \
 		$(LAYOUT_RUN) eco/mute/finish.tcl > $(MUTE_FIX)/$(1)/finish.log 2>&1 || { tail -20 $(MUTE_FIX)/$(1)/finish.log; exit 1; }
 	$(call check_logs,$(MUTE_FIX)/$(1)/finish.log)
