@@ -83,11 +83,13 @@ endef
 	hold-buffers-cts check-floorplan-routed check-clocks-routed test-checks signoff eco eco-changes hold-buffers-eco \
 	check-clocks-qual equivalence-eco scan-shift-routed scan-shift-eco sram-activity sram-gating sram-gating-fails gate-enables \
 	worst-paths worst-paths-qual eco-violators spare-report spare-report-placed spare-report-qual mute-source mute-synth mute-fix equivalence-mute equivalence-mute-base \
-	equivalence-mute-qual FORCE
+	equivalence-mute-qual handoff-mute mute-checks-base mute-checks-qual scan-shift-mute-base \
+	scan-shift-mute-qual FORCE
 all: handoff
 
 # the landing checks: sources and bench, the flow through global placement and what holds it
-ci: function place equivalence early check-floorplan spare-report-placed scan-shift four-state test-checks
+ci: function place equivalence early check-floorplan spare-report-placed scan-shift four-state test-checks mute-bench \
+	mute-bench-fails
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
@@ -646,14 +648,77 @@ equivalence-mute: mute-fix
 equivalence-mute-base equivalence-mute-qual: equivalence-mute-%:
 	$(call equivalence_check,$(BUILD)/equivalence/mute_$*,$(MUTE_FIX)/$*/netlist.v,$(MUTE)/synth/stages)
 
+# hand-off views of the two fixed revisions, written as those of release 1.2, with the fix's lists:
+# spares used, nets rerouted and masks changed
+HANDOFF_MUTE_base := $(HANDOFF)/mute
+HANDOFF_MUTE_qual := $(HANDOFF)/qual_mute
+MUTE_SDC_base := constraints/rfseq_func.sdc constraints/rfseq_shift.sdc
+MUTE_SDC_qual := $(HANDOFF_QUAL)/rfseq_qual_func.sdc $(HANDOFF_QUAL)/rfseq_qual_shift.sdc
+MUTE_VIEWS_SDC_base := $(HANDOFF)/views.sdc
+MUTE_VIEWS_SDC_qual := $(HANDOFF_QUAL)/views.sdc
+mute_handoff_files = $(addprefix $(HANDOFF_MUTE_$(1))/,rfseq.gds rfseq.lef rfseq.v rfseq.def rfseq.odb spares_used.tsv \
+	nets_rerouted.txt masks_changed.txt $(notdir $(MUTE_SDC_$(1))) $(foreach corner,$(HANDOFF_CORNERS),rfseq_$(corner).lib rfseq_$(corner).spef))
+
+# $(1) revision
+define mute_handoff
+$(HANDOFF_MUTE_$(1))/rfseq.gds $(HANDOFF_MUTE_$(1))/rfseq.v $(HANDOFF_MUTE_$(1))/rfseq.def $(HANDOFF_MUTE_$(1))/rfseq.odb \
+$(HANDOFF_MUTE_$(1))/spares_used.tsv $(HANDOFF_MUTE_$(1))/nets_rerouted.txt $(HANDOFF_MUTE_$(1))/masks_changed.txt &: \
+		$(MUTE_FIX)/$(1)/rfseq.gds
+	@mkdir -p $(HANDOFF_MUTE_$(1))
+	cp $(MUTE_FIX)/$(1)/rfseq.gds $(MUTE_FIX)/$(1)/spares_used.tsv $(MUTE_FIX)/$(1)/masks_changed.txt $(HANDOFF_MUTE_$(1))/
+	cp $(MUTE_FIX)/$(1)/netlist.v $(HANDOFF_MUTE_$(1))/rfseq.v
+	cp $(MUTE_FIX)/$(1)/6_final.def $(HANDOFF_MUTE_$(1))/rfseq.def
+	cp $(MUTE_FIX)/$(1)/6_final.odb $(HANDOFF_MUTE_$(1))/rfseq.odb
+	cp $(MUTE_FIX)/$(1)/nets_changed.txt $(HANDOFF_MUTE_$(1))/nets_rerouted.txt
+
+$(addprefix $(HANDOFF_MUTE_$(1))/,$(notdir $(MUTE_SDC_$(1)))): $(MUTE_SDC_$(1))
+	@mkdir -p $(HANDOFF_MUTE_$(1))
+	cp $(MUTE_SDC_$(1)) $(HANDOFF_MUTE_$(1))/
+
+$(HANDOFF_MUTE_$(1))/rfseq.lef: $(HANDOFF_MUTE_$(1))/rfseq_ss_100C_1v60.lib
+
+$(HANDOFF_MUTE_$(1))/rfseq_%.lib $(HANDOFF_MUTE_$(1))/rfseq_%.spef: $(MUTE_FIX)/$(1)/rfseq.gds $(MUTE_VIEWS_SDC_$(1)) flow/views.tcl
+	@mkdir -p $(HANDOFF_MUTE_$(1))
+	DATABASE=$(MUTE_FIX)/$(1)/6_final.odb CORNER=$$* VIEWS_SDC=$(MUTE_VIEWS_SDC_$(1)) OUT_DIR=$(HANDOFF_MUTE_$(1)) \
+		CORNER_LIBS='$(SC_DIR)/lib/sky130_fd_sc_hd__$$*.lib $(SRAM_LIB)' \
+		RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$$(CORNER_RC_$$*).calibre \
+		$$(if $$(filter ss_100C_1v60,$$*),ABSTRACT=$(HANDOFF_MUTE_$(1))/rfseq.lef) \
+		$(LAYOUT_RUN) flow/views.tcl > $(HANDOFF_MUTE_$(1))/views_$$*.log 2>&1 || { tail -20 $(HANDOFF_MUTE_$(1))/views_$$*.log; exit 1; }
+	$$(call check_logs,$(HANDOFF_MUTE_$(1))/views_$$*.log)
+endef
+
+$(eval $(call mute_handoff,base))
+$(eval $(call mute_handoff,qual))
+
+handoff-mute: $(call mute_handoff_files,base) $(call mute_handoff_files,qual)
+
+# own checks of each fixed revision: the mute cases and a scan shift through every chain on its netlist,
+# its equivalence with the patched RTL, the clock report on its extracted wires and the hold buffer share
+mute-checks-base mute-checks-qual: mute-checks-%: $(MUTE_FIX)/%/rfseq.gds
+	@failed=0; \
+	$(MAKE) --no-print-directory mute-bench-netlist MUTE_BENCH_NETLIST=$(MUTE_FIX)/$*/netlist.v \
+		MUTE_BENCH_OUT=$(MUTE_BENCH)/fix_$* || failed=1; \
+	$(MAKE) --no-print-directory DESIGN_JSON=$(MUTE_DESIGN) equivalence-mute-$* || failed=1; \
+	$(MAKE) --no-print-directory scan-shift-mute-$* || failed=1; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(MUTE_FIX)/$*/6_final.def \
+		CLOCK_SPEF=$(HANDOFF_MUTE_$*)/rfseq_ss_100C_1v60.spef || failed=1; \
+	python3 scripts/check_hold_buffers.py --def $(MUTE_FIX)/$*/6_final.def --lef $(CELL_LEF) --lef $(SRAM_LEF) || failed=1; \
+	$(MAKE) --no-print-directory spare-report-$(if $(filter qual,$*),qual-)mute || failed=1; \
+	exit $$failed
+
+scan-shift-mute-base scan-shift-mute-qual: scan-shift-mute-%: $(MUTE_FIX)/%/rfseq.gds
+	$(call scan_shift,$(CHECKS)/scan_mute_$*/run,$(MUTE_FIX)/$*/netlist.v,$(SCAN_LOG))
+
 # each own check on its committed bad input
 test-checks:
 	python3 -m pytest -q tests
 
 # the whole sign-off of each revision, then every own check on it; all run, and any miss fails the target
 QUAL_CONFIG ?= signoff/rfseq_qual.toml
+MUTE_CONFIG ?= signoff/rfseq_mute.toml
+QUAL_MUTE_CONFIG ?= signoff/rfseq_qual_mute.toml
 SIGNOFF_ARGS ?=
-signoff: handoff $(CHECKS)/scan_routed/netlist.v $(CHECKS)/scan_eco/netlist.v
+signoff: handoff handoff-mute mute-fix $(CHECKS)/scan_routed/netlist.v $(CHECKS)/scan_eco/netlist.v
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
 	for check in check-floorplan-routed hold-buffers check-clocks-routed spare-report four-state equivalence scan-shift-routed sram-gating gate-enables; do \
@@ -663,6 +728,12 @@ signoff: handoff $(CHECKS)/scan_routed/netlist.v $(CHECKS)/scan_eco/netlist.v
 	for check in eco-changes hold-buffers-eco check-clocks-qual spare-report-qual equivalence-eco scan-shift-eco; do \
 		$(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
+	signoff run $(MUTE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
+	for check in mute-bench mute-bench-fails mute-checks-base; do \
+		$(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	signoff run $(QUAL_MUTE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
+	$(MAKE) --no-print-directory mute-checks-qual || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed"; fi; \
 	exit $$failed
 
