@@ -249,8 +249,10 @@ plan found five faults, each fixed in the plan before the layout changed
        for the qualification revision the database after its ECO, with
        a sign-off configuration of its own whose frozen start is that
        database and whose keep holds base_layers.
-     - the procedure in the specification (Spare cells); no fix has
-       been made, so no such run exists yet
+     - the channel mute of release 1.3 (run record Channel mute): both
+       fixes start from their revision's released database, the
+       qualification ECO is not rerun, and each fix's frozen check
+       passes against its own start
    * - P5
      - A budget of 1 to 2 points of utilization would break the
        floorplan check's ceiling of 49.0%.
@@ -260,3 +262,77 @@ plan found five faults, each fixed in the plan before the layout changed
        about 0.12 points of utilization).
      - the spare report (area, share, utilization) and the floorplan
        check on the routed base
+
+Release 1.3 adds a per-channel mute to both revisions as a metal-only fix on
+the spare cells. The review of that change's plan found five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - M1
+     - MUTE at 0x0018 breaks the axi case of the locked bench, which reads
+       and writes 0x0018 and expects DECERR and zero data; with a register
+       there both answer OKAY and the write mutes channels 3 to 6.
+     - high
+     - MUTE is at 0x001C, which no locked case touches, decoded exactly,
+       so 0x0018, 0x00FC and 0x0180 still answer DECERR.
+     - the twelve locked runs on the patched RTL (make mute-bench), and
+       mute_channel, which reads and writes those addresses with MUTE
+       nonzero, on the patched RTL and on both fixed netlists
+   * - M2
+     - The bench allows twelve runs, all taken by the locked cases, and an
+       extra bench does not count at a release, so a release run would
+       never simulate a mute and a broken select would pass; a latency
+       probe on a channel muted at its event fails the bench.
+     - high
+     - The four mute cases run as an extra bench of the same top in both
+       fix configurations and as own checks of make signoff on the
+       patched RTL and both fixed netlists. They are appended after the
+       twelve runs in the generator, so the locked cases regenerate byte
+       for byte, and the model puts no probe or rate window on a muted
+       channel.
+     - make mute-bench, make mute-checks-base and mute-checks-qual (gate
+       level), make mute-bench-fails (a select from the previous channel
+       and a clear by host reset alone are each caught)
+   * - M3
+     - Cleared by a host reset alone, as the other host registers are,
+       MUTE would unmute a channel whose amplifier tripped when the host
+       software restarts, and unblank would rise at the next event.
+     - high
+     - MUTE keeps its value through a reset of either domain alone and is
+       cleared, synchronously, only while both are in reset, as the
+       active half is. The spare flops' own reset pins stay tied.
+     - mute_resets (core reset alone, host reset alone with a channel
+       muted mid-pulse, then both); the fault host_reset_clears
+   * - M4
+     - Changing rtl/ makes make rebuild the base from the new RTL into a
+       layout that was never shipped; the fix then starts from it, its
+       frozen check against that same start still passes, and the
+       release 1.2 configurations fail their rtl check.
+     - high
+     - rtl/, design.json, the model, the cases and the flow scripts stay at
+       release 1.2. The patches in eco/mute are applied to a copy under
+       build/mute, whose design.json the fix configurations name through
+       their own common include.
+     - the release run: both release 1.2 revisions rebuilt and signed off
+       from the unchanged sources, record check included
+   * - M5
+     - A plain incremental route moves neighbouring wires and the clock
+       trunk; the frozen clock_tree check compares only cells, places and
+       sinks, so a shifted tree offset or a net pushed back over 1.0 ns
+       in the qualification revision would pass it and need a cell change
+       to repair.
+     - medium
+     - Only the nets whose pins the fix changes are routed; every other
+       net, clock nets included, is held as special wiring in a scratch
+       session and the new wiring is spliced back. A goal caps
+       nets_rerouted at the number of changed nets, and the frozen check
+       holds via4 and met5.
+     - goals and frozen of signoff/rfseq_mute.toml and
+       rfseq_qual_mute.toml; the clock report on both fixed revisions

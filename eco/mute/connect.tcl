@@ -50,44 +50,49 @@ foreach row $rows {
     }
 }
 
-# the AND gate of each stream data bit: its input that is not the sample takes the data enable
-set data_rows {}
-for {set bit 0} {$bit < 32} {incr bit} {
-    set flop [$block findInst "u_output.m_axis_tdata\[$bit\]\$_DFF_PP0_"]
-    if {$flop eq "NULL"} {
-        fail "no register of stream data bit $bit"
+# the enable that the list moves must drive the AND gates of all 32 stream data bits, or the inverter to
+# the NOR gates of the others, and nothing else
+set enable_driver [$block findInst rebuffer5320]
+if {$enable_driver eq "NULL"} {
+    fail "no driver rebuffer5320 of the stream data enable"
+}
+set enable_net [[$enable_driver findITerm Y] getNet]
+set enabled 0
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
     }
-    # an AND gate takes the enable, a NOR gate with one inverted input the inverted enable
-    set gate [[[$flop findITerm D] getNet] getFirstOutput]
-    if {$gate eq "NULL"} {
-        fail "stream data bit $bit has no driver"
-    }
-    set gate [$gate getInst]
-    switch -glob [[$gate getMaster] getName] {
-        *__and2_* {
-            set enable_net mute_data_enable
-        }
-        *__nor2b_* {
-            set enable_net mute_data_enable_n
-        }
-        default {
-            fail "stream data bit $bit is driven by [[$gate getMaster] getName]"
+    set gate [$iterm getInst]
+    set loads [list $gate]
+    if {[string match *__inv_* [[$gate getMaster] getName]]} {
+        set loads {}
+        foreach next [[[$gate findITerm Y] getNet] getITerms] {
+            if {![$next isOutputSignal]} {
+                lappend loads [$next getInst]
+            }
         }
     }
-    set enable {}
-    foreach pin {A B B_N} {
-        if {[$gate findITerm $pin] eq "NULL"} {
-            continue
+    foreach load $loads {
+        set data [[$load getMaster] getName]
+        set flops {}
+        foreach term [$load getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                foreach next [[$term getNet] getITerms] {
+                    if {![$next isOutputSignal]} {
+                        lappend flops [string map {\\ ""} [[$next getInst] getName]]
+                    }
+                }
+            }
         }
-        set driver [[[$gate findITerm $pin] getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![string match u_multiplier.* [[$driver getInst] getName]]} {
-            lappend enable $pin
+        if {(![string match *__and2_* $data] && ![string match *__nor2b_* $data]) || [llength $flops] != 1 \
+            || ![string match {u_output.m_axis_tdata\[*\]$_DFF_PP0_} [lindex $flops 0]]} {
+            fail "the stream data enable also drives [$load getName] ($data, to $flops)"
         }
+        incr enabled
     }
-    if {[llength $enable] != 1} {
-        fail "the AND gate [$gate getName] of stream data bit $bit has no single enable input"
-    }
-    lappend data_rows [list [$gate getName] [lindex $enable 0] $enable_net "stream data bit $bit enable"]
+}
+if {$enabled != 32} {
+    fail "the stream data enable reaches $enabled data bits, not 32"
 }
 
 # the gate's loads, but for the scan chain, take the muted gate
@@ -110,7 +115,7 @@ if {[llength $gate_rows] == 0} {
 # rewiring; a tie net that a spare pin leaves and every net that gains or loses a pin are changed
 set changed [dict create]
 set used {}
-foreach row [concat $rows $data_rows $gate_rows] {
+foreach row [concat $rows $gate_rows] {
     lassign $row cell pin net purpose
     set iterm [find_iterm $cell $pin]
     if {[dict exists $start_net $net]} {
@@ -176,5 +181,5 @@ foreach row $used {
     puts $handle [join $row "\t"]
 }
 close $handle
-puts "mute fix: [llength $used] spare pins wired, [llength $data_rows] data enables and [llength $gate_rows] gate loads moved, $count nets changed"
+puts "mute fix: [llength $used] spare pins wired, $enabled data bits behind the moved enable driver, [llength $gate_rows] gate loads moved, $count nets changed"
 write_def $::env(OUT_DEF)
