@@ -66,6 +66,38 @@ pins, pin order, supply pins and timing budgets are unchanged. A later
 fix that uses them changes the block's masks from mcon upwards only, and
 comes with new views of the revision that it fixes.
 
+Channel mute (release 1.3)
+--------------------------
+
+Release 1.3 adds the host register MUTE (interface description, Channel
+mute) to both revisions as a metal-only fix on the spare cells of release
+1.2. Each fixed revision keeps its revision's cells, places, clock tree,
+pins, pin order, outline and supply wiring; only the nets whose pins the
+fix changes are rerouted (the hand-off lists them in nets_rerouted.txt),
+and every other net keeps its wiring. For the chip this means:
+
+- No port, pin, pin shape, supply pin or timing budget changes, and the
+  block drops into the same place. The fixed revisions come with new
+  views (database, DEF, GDS, LEF, netlist, SDC of each mode, Liberty and
+  SPEF of each corner) under build/handoff/mute and
+  build/handoff/qual_mute, which replace those of release 1.2 in the
+  chip's timing and LVS.
+- The masks to reissue are those of the routing layers and vias that the
+  fix changes, listed in masks_changed.txt: mcon, met1, via, met2, via2,
+  met3, via3 and met4, with li1 listed because the new mcon vias carry
+  their li1 landing shapes, which lie on the cells' own li1 pins. via4 and
+  met5 are unchanged, and the fix's sign-off proves them so. The base
+  layers (diffusion, poly, contacts and local interconnect of the cells)
+  are those of release 1.2.
+- Software gets the register MUTE at 0x001C. It must be written to mute
+  a channel whose amplifier is out of service; the setting survives a
+  restart of the host software (host reset) and a core reset, and is
+  cleared only when both resets are asserted together, as at power-up.
+  Addresses 0x0018, 0x00FC and 0x0180 still answer DECERR.
+- The spare stock left is given by the spare report of each fixed
+  revision (make spare-report-mute, spare-report-qual-mute), by kind and
+  by region.
+
 Clocks and resets
 -----------------
 
@@ -199,7 +231,10 @@ Hand-off views
 --------------
 
 ``make`` builds the views of the base revision under build/handoff and
-those of the qualification revision under build/handoff/qual: the
+those of the qualification revision under build/handoff/qual, and those
+of the two revisions with the channel mute under build/handoff/mute and
+build/handoff/qual_mute, each with the fix's lists of spares used, nets
+rerouted and masks changed: the
 layout tool's database and its DEF, the GDS, the LEF abstract, Liberty
 for each corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), the netlist,
 the SPEF for each corner and the SDC of each mode (func and shift). The

@@ -63,12 +63,13 @@ def logic():
     add("spare_g00_nor0", {"A": "mute_a56_n", "B": "mute_high_n"}, "Y", "mute_select", "access to MUTE in progress")
     add("spare_g00_buffer", {"A": "mute_select"}, "X", "mute_select_far", "access to MUTE, to the bits and the response")
     add("spare_g00_inv0", {"A": "mute_select"}, "Y", "mute_select_n", "select inverted")
-    add("spare_g00_aoi", {"A1": "u_host.access_write$_DFFE_PP0P_/Q", "A2": register("u_host.access_strobe[0]"),
+    add("spare_g00_aoi", {"A1": "rebuffer722/X", "A2": register("u_host.access_strobe[0]"),
         "B1": "spare_g00_zero"}, "Y", "mute_write_n", "write with byte 0 strobed, inverted (a NAND with B1 low)")
     add("spare_g00_nor1", {"A": "mute_write_n", "B": "mute_select_n"}, "Y", "mute_load", "MUTE load enable")
     add("spare_g00_inv1", {"A": "mute_load"}, "Y", "mute_load_n", "load enable inverted, to g01")
     add("spare_g01_inv1", {"A": "mute_load_n"}, "Y", "mute_load_g01", "load enable")
-    add("spare_g01_buffer", {"A": "mute_load_g01"}, "X", "mute_load_far", "MUTE load enable, to the eight bits")
+    add("spare_g01_buffer", {"A": "mute_load_g01"}, "X", "mute_load_east", "MUTE load enable, to the repeater by the bits")
+    add("spare_g40_buffer", {"A": "mute_load_east"}, "X", "mute_load_far", "MUTE load enable, to the eight bits")
 
     # OKAY in place of DECERR: the response register takes zero while MUTE is accessed
     add("spare_g01_mux", {"A0": "u_host.response[0]$_DFFE_PP0P_/D", "A1": "spare_g01_zero", "S": "mute_select_far"},
@@ -99,8 +100,8 @@ def logic():
             f"bit {bit} next state")
         add(f"{group}_{flop}", {"D": f"mute_next_{bit}"}, None, None, f"MUTE bit {bit}")
         add(f"{group}_buffer", {"A": q}, "X", f"mute_far_{bit}", f"MUTE bit {bit} to the output stage")
-        add(f"{group}_aoi", {"A1": "mute_select_far", "A2": q, "B1": f"{into}/{pin}"}, "Y", f"mute_read_n_{bit}",
-            f"read data bit {bit} with MUTE, inverted")
+        add(f"{group}_aoi", {"A1": "mute_select_far", "A2": q, "B1": f"{into}/{pin}"},
+            "Y", f"mute_read_n_{bit}", f"read data bit {bit} with MUTE, inverted")
         add(f"{group}_inv1", {"A": f"mute_read_n_{bit}"}, "Y", f"mute_read_{bit}", f"read data bit {bit} with MUTE")
         moves.append((into, pin, f"mute_read_{bit}", f"read data bit {bit}, ahead of its register"))
 
