@@ -30,7 +30,7 @@ reason = "the channel mute is a metal-only fix on the spare cells of the qualifi
 # only the nets whose pins the fix changes are routed, 160 in its list of changed nets
 [[goal]]
 figure = "nets_rerouted"
-max = 161
+max = 160
 
 [[extra_bench]]
 top = "rfseq_tb"

@@ -56,6 +56,7 @@ foreach net [$block getNets] {
 }
 puts "mute fix: $held nets held with $shapes shapes, [dict size $changed] nets to route"
 
+set ::fix_nets [dict keys $changed]
 set_routing_layers -signal $::env(FIX_LAYERS)
 source $::env(FIX_ROUTE)
 write_def $::env(OUT_DEF)

@@ -24,6 +24,9 @@ def register(name):
 BIT_GROUPS = [("spare_g05", "flop1"), ("spare_g09", "flop1"), ("spare_g39", "flop0"), ("spare_g43", "flop1"),
               ("spare_g13", "flop1"), ("spare_g08", "flop1"), ("spare_g42", "flop0"), ("spare_g14", "flop1")]
 
+# groups east of the read data logic, whose select comes on a wire of its own
+EAST_GROUPS = {"spare_g43", "spare_g13", "spare_g42", "spare_g14"}
+
 # the copy of ACCESS_DATA nearest to each bit's group
 DATA_COPY = ["rebuffer2587/Y", "rebuffer2700/Y", "rebuffer6614/X", "rebuffer6616/X", "rebuffer2832/X",
              "rebuffer2843/X", "rebuffer2854/X", "rebuffer6617/Y"]
@@ -44,7 +47,8 @@ def logic():
     # address decode by the host registers at the west edge: word 7 (byte address 0x001C) while an access
     # is valid. _22222_ already decodes address bits 7, 10, 11 and 13 to 15 low, _22227_ inverts bit 4,
     # rebuffer2580 and rebuffer2583 invert bits 5 and 6. Group g01 forms the word decode, g00 joins it
-    # with the access valid and the write; nets between the two groups leave through inverters.
+    # with the access valid; nets between the two groups leave through inverters, and each group's
+    # buffer sends the select to one half of the bits.
     address = {k: register(f"u_host.access_address[{k}]") for k in (2, 3, 8, 9, 12)}
     add("spare_g01_nor0", {"A": address[8], "B": address[9]}, "Y", "mute_a89", "address bits 8 and 9 low")
     add("spare_g01_nand0", {"A": "mute_a89", "B": "_22222_/X"}, "Y", "mute_upper_n",
@@ -61,15 +65,12 @@ def logic():
     add("spare_g00_nand1", {"A": "mute_word", "B": "rebuffer721/Y"}, "Y", "mute_high_n",
         "access valid to word 7, bits 5 and 6 aside, inverted")
     add("spare_g00_nor0", {"A": "mute_a56_n", "B": "mute_high_n"}, "Y", "mute_select", "access to MUTE in progress")
-    add("spare_g00_buffer", {"A": "mute_select"}, "X", "mute_select_far", "access to MUTE, to the bits and the response")
-    add("spare_g00_inv0", {"A": "mute_select"}, "Y", "mute_select_n", "select inverted")
-    add("spare_g00_aoi", {"A1": "rebuffer722/X", "A2": register("u_host.access_strobe[0]"),
-        "B1": "spare_g00_zero"}, "Y", "mute_write_n", "write with byte 0 strobed, inverted (a NAND with B1 low)")
-    add("spare_g00_nor1", {"A": "mute_write_n", "B": "mute_select_n"}, "Y", "mute_load", "MUTE load enable")
-    add("spare_g00_inv1", {"A": "mute_load"}, "Y", "mute_load_n", "load enable inverted, to g01")
-    add("spare_g01_inv1", {"A": "mute_load_n"}, "Y", "mute_load_g01", "load enable")
-    add("spare_g01_buffer", {"A": "mute_load_g01"}, "X", "mute_load_east", "MUTE load enable, to the repeater by the bits")
-    add("spare_g40_buffer", {"A": "mute_load_east"}, "X", "mute_load_far", "MUTE load enable, to the eight bits")
+    add("spare_g00_buffer", {"A": "mute_select"}, "X", "mute_select_east",
+        "access to MUTE, to the bits east of the read data logic")
+    add("spare_g00_inv0", {"A": "mute_select"}, "Y", "mute_select_n", "select inverted, to g01")
+    add("spare_g01_inv1", {"A": "mute_select_n"}, "Y", "mute_select_g01", "select")
+    add("spare_g01_buffer", {"A": "mute_select_g01"}, "X", "mute_select_far",
+        "access to MUTE, to the response and the bits west of the read data logic")
 
     # OKAY in place of DECERR: the response register takes zero while MUTE is accessed
     add("spare_g01_mux", {"A0": "u_host.response[0]$_DFFE_PP0P_/D", "A1": "spare_g01_zero", "S": "mute_select_far"},
@@ -78,6 +79,14 @@ def logic():
         "X", "mute_response_1", "response bit 1 cleared for MUTE")
     moves.append(("u_host.response[0]$_DFFE_PP0P_", "D", "mute_response_0", "response bit 0 register"))
     moves.append(("u_host.response[1]$_DFFE_PP0P_", "D", "mute_response_1", "response bit 1 register"))
+
+    # the load enable, formed by the bits from the select and the buffered copies of the access's write
+    # (rebuffer723) and inverted byte 0 strobe (rebuffer6214), and repeated by the buffer of g40
+    add("spare_g43_nand0", {"A": "rebuffer723/X", "B": "mute_select_east"}, "Y", "mute_write_select_n",
+        "write to MUTE, inverted")
+    add("spare_g43_nor1", {"A": "rebuffer6214/Y", "B": "mute_write_select_n"}, "Y", "mute_load",
+        "MUTE load enable: write to MUTE with byte 0 strobed")
+    add("spare_g40_buffer", {"A": "mute_load"}, "X", "mute_load_far", "MUTE load enable, to the eight bits")
 
     # the clear while both domains are in reset: the synchronized resets after the scan bypass, from the
     # buffers rebuffer5192 and load_slew6451 near g41
@@ -100,7 +109,8 @@ def logic():
             f"bit {bit} next state")
         add(f"{group}_{flop}", {"D": f"mute_next_{bit}"}, None, None, f"MUTE bit {bit}")
         add(f"{group}_buffer", {"A": q}, "X", f"mute_far_{bit}", f"MUTE bit {bit} to the output stage")
-        add(f"{group}_aoi", {"A1": "mute_select_far", "A2": q, "B1": f"{into}/{pin}"},
+        add(f"{group}_aoi", {"A1": "mute_select_east" if group in EAST_GROUPS else "mute_select_far", "A2": q,
+            "B1": f"{into}/{pin}"},
             "Y", f"mute_read_n_{bit}", f"read data bit {bit} with MUTE, inverted")
         add(f"{group}_inv1", {"A": f"mute_read_n_{bit}"}, "Y", f"mute_read_{bit}", f"read data bit {bit} with MUTE")
         moves.append((into, pin, f"mute_read_{bit}", f"read data bit {bit}, ahead of its register"))
