@@ -589,6 +589,8 @@ mute-synth: $(MUTE_DESIGN)
 # added, removed, resized or moved. The qualification revision starts after its ECO, which is not rerun.
 MUTE_FIX := build/mute_fix
 MUTE_LAYERS := met1-met4
+# the new wiring keeps this far (um) from the nets of the qualification ECO's coupled list
+MUTE_HALO := 1.0
 MUTE_FIX_INPUTS := eco/mute/spares.tsv eco/mute/connect.tcl eco/mute/route.tcl eco/mute/splice.py eco/mute/finish.tcl \
 	$(MUTE_ROUTE) tools/fix.mk flow/gds_pins.py
 
@@ -601,6 +603,7 @@ define mute_fix
 	$(call check_logs,$(MUTE_FIX)/$(1)/connect.log)
 	LEF_FILES='$(LEF_FILES)' CONNECTED_DEF=$(MUTE_FIX)/$(1)/connected.def CHANGED_NETS=$(MUTE_FIX)/$(1)/nets_changed.txt \
 		FIX_LAYERS=$(MUTE_LAYERS) FIX_ROUTE=$(MUTE_ROUTE) OUT_DEF=$(MUTE_FIX)/$(1)/routed_scratch.def \
+		KEEP_AWAY=$(ECO)/coupled/nets.txt KEEP_AWAY_HALO=$(MUTE_HALO) \
 		$(LAYOUT_RUN) eco/mute/route.tcl > $(MUTE_FIX)/$(1)/route.log 2>&1 || { tail -20 $(MUTE_FIX)/$(1)/route.log; exit 1; }
 	python3 eco/mute/splice.py --connected $(MUTE_FIX)/$(1)/connected.def --routed $(MUTE_FIX)/$(1)/routed_scratch.def \
 		--changed $(MUTE_FIX)/$(1)/nets_changed.txt --start $(2) --out $(MUTE_FIX)/$(1)/6_final.def \
@@ -618,8 +621,8 @@ define mute_fix
 	$(call write_layout_netlist,$(MUTE_FIX)/$(1)/6_final.odb,$(MUTE_FIX)/$(1)/netlist.v)
 endef
 
-$(STAMPS)/mute_fix_base.sum: FORCE | $(FINAL_GDS)
-	$(call stamp,$(RESULTS)/6_final.def $(MUTE_FIX_INPUTS),$(MUTE_LAYERS))
+$(STAMPS)/mute_fix_base.sum: FORCE | $(FINAL_GDS) $(ECO_GDS)
+	$(call stamp,$(RESULTS)/6_final.def $(ECO)/coupled/nets.txt $(MUTE_FIX_INPUTS),$(MUTE_LAYERS) $(MUTE_HALO))
 
 $(MUTE_FIX)/base/rfseq.gds: $(STAMPS)/mute_fix_base.sum
 	$(call start_clock,mute_fix_base)
@@ -627,7 +630,7 @@ $(MUTE_FIX)/base/rfseq.gds: $(STAMPS)/mute_fix_base.sum
 	$(call stop_clock,mute_fix_base)
 
 $(STAMPS)/mute_fix_qual.sum: FORCE | $(ECO_GDS)
-	$(call stamp,$(ECO_FINAL)/6_final.def $(MUTE_FIX_INPUTS),$(MUTE_LAYERS))
+	$(call stamp,$(ECO_FINAL)/6_final.def $(ECO)/coupled/nets.txt $(MUTE_FIX_INPUTS),$(MUTE_LAYERS) $(MUTE_HALO))
 
 $(MUTE_FIX)/qual/rfseq.gds: $(STAMPS)/mute_fix_qual.sum
 	$(call start_clock,mute_fix_qual)

@@ -15,6 +15,21 @@ while {[gets $handle name] >= 0} {
 }
 close $handle
 
+# nets that the sign-off's extraction reads near the transition limit (the qualification ECO's coupled
+# list): new wiring keeps a halo away from them on their own layer, because the coupling it would add
+# cannot be repaired by a metal-only fix. Halos on the layers next to it as well, or of 2 um, made the
+# new wiring take detours that broke the transition limit elsewhere.
+set keep_away [dict create]
+set handle [open $::env(KEEP_AWAY)]
+while {[gets $handle line] >= 0} {
+    if {[llength $line] > 0} {
+        dict set keep_away [lindex $line 0] 1
+    }
+}
+close $handle
+set halo [expr {round($::env(KEEP_AWAY_HALO) * [$block getDbUnitsPerMicron])}]
+set obstructions 0
+
 # held nets
 set held 0
 set shapes 0
@@ -46,6 +61,11 @@ foreach net [$block getNets] {
             set x1 [expr {[$box xMax] + 5 * ([$box dx] % 2)}]
             set y1 [expr {[$box yMax] + 5 * ([$box dy] % 2)}]
             odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] $x1 $y1 NONE
+            if {[dict exists $keep_away [string map {\\ ""} [$net getName]]]} {
+                odb::dbObstruction_create $block [$shape getTechLayer] [expr {[$box xMin] - $halo}] \
+                    [expr {[$box yMin] - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]
+                incr obstructions
+            }
         }
         incr shapes
     }
@@ -54,7 +74,7 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts "mute fix: $held nets held with $shapes shapes, [dict size $changed] nets to route"
+puts "mute fix: $held nets held with $shapes shapes, [dict size $changed] nets to route, $obstructions halos round [dict size $keep_away] nets"
 
 set ::fix_nets [dict keys $changed]
 set_routing_layers -signal $::env(FIX_LAYERS)
