@@ -163,7 +163,27 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 0 (DRC, router), LVS clean, no antenna (release run in the record)
      - 407,653
      - 48.83%
+   * - 14_channel_mute, base with the mute (sign-off: recorded run)
+     - GDS of the fix
+     - 0.771 (func), 1.262 (shift)
+     - 0
+     - 0.095 (func and shift)
+     - not recorded
+     - 0 (DRC, router), LVS clean, no antenna
+     - 407,013
+     - 48.82%
+   * - 14_channel_mute, qualification with the mute (sign-off: recorded run)
+     - GDS of the fix
+     - 0.768 (func), 1.261 (shift)
+     - 0
+     - 0.075 with 0.06 ns uncertainty (func and shift)
+     - not recorded
+     - 0 (DRC, router), LVS clean, no antenna; one pin over the 1.0 ns transition limit (pending)
+     - 407,653
+     - 48.83%
 
 12_worst_paths reads the routed layouts of releases 1.0 and 1.1 (worst setup and hold paths, ten worst
 hold endpoints) and traces why release 1.0's setup slack fell from 0.859 to 0.554 ns; it builds no
 layout. 13_spare_cells also gives the worst paths of release 1.2 on the same reading.
+14_channel_mute also gives the attempts of the fix's mapping, each judged by a sign-off run of some checks
+on both fixed layouts.
