@@ -320,8 +320,10 @@ the spare cells. The review of that change's plan found five faults.
        release 1.2. The patches in eco/mute are applied to a copy under
        build/mute, whose design.json the fix configurations name through
        their own common include.
-     - the release run: both release 1.2 revisions rebuilt and signed off
-       from the unchanged sources, record check included
+     - make mute-fix, whose starts are the release 1.2 databases that
+       make builds from the unchanged sources (the rebuilt base DEF equals
+       release 1.2's), and the frozen checks of both fix configurations;
+       a release run of release 1.3 is not yet made
    * - M5
      - A plain incremental route moves neighbouring wires and the clock
        trunk; the frozen clock_tree check compares only cells, places and
