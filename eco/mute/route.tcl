@@ -23,12 +23,13 @@ set keep_away [dict create]
 set handle [open $::env(KEEP_AWAY)]
 while {[gets $handle line] >= 0} {
     if {[llength $line] > 0} {
-        dict set keep_away [lindex $line 0] 1
+        dict set keep_away [lindex $line 0] [expr {[lindex $line 1] >= 1.0}]
     }
 }
 close $handle
 set halo [expr {round($::env(KEEP_AWAY_HALO) * [$block getDbUnitsPerMicron])}]
 set obstructions 0
+set tech [[ord::get_db] getTech]
 
 # held nets
 set held 0
@@ -61,10 +62,21 @@ foreach net [$block getNets] {
             set x1 [expr {[$box xMax] + 5 * ([$box dx] % 2)}]
             set y1 [expr {[$box yMax] + 5 * ([$box dy] % 2)}]
             odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] $x1 $y1 NONE
-            if {[dict exists $keep_away [string map {\\ ""} [$net getName]]]} {
-                odb::dbObstruction_create $block [$shape getTechLayer] [expr {[$box xMin] - $halo}] \
-                    [expr {[$box yMin] - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]
-                incr obstructions
+            set name [string map {\\ ""} [$net getName]]
+            if {[dict exists $keep_away $name]} {
+                set layer [$shape getTechLayer]
+                set levels [list [$layer getRoutingLevel]]
+                if {[dict get $keep_away $name]} {
+                    lappend levels [expr {[$layer getRoutingLevel] - 1}] [expr {[$layer getRoutingLevel] + 1}]
+                }
+                foreach level $levels {
+                    set near [$tech findRoutingLayer $level]
+                    if {$near ne "NULL"} {
+                        odb::dbObstruction_create $block $near [expr {[$box xMin] - $halo}] \
+                            [expr {[$box yMin] - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]
+                        incr obstructions
+                    }
+                }
             }
         }
         incr shapes
