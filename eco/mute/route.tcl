@@ -16,9 +16,9 @@ while {[gets $handle name] >= 0} {
 close $handle
 
 # nets that the sign-off's extraction reads near the transition limit (the qualification ECO's coupled
-# list): new wiring keeps a halo away from them on their own layer, because the coupling it would add
-# cannot be repaired by a metal-only fix. Halos on the layers next to it as well, or of 2 um, made the
-# new wiring take detours that broke the transition limit elsewhere.
+# list): new wiring keeps a halo away from them on their own layer, and on the layers next to it for
+# those read at or over 1.0 ns, because the capacitance it would add cannot be repaired by a metal-only
+# fix. Halos on the next layers for every listed net made a rerouted net take a detour over the limit.
 set keep_away [dict create]
 set handle [open $::env(KEEP_AWAY)]
 while {[gets $handle line] >= 0} {
