@@ -140,19 +140,25 @@ decided most of them: a spare gate is a size 1 cell, and the groups stand about 
    * - the above, and halos of 2 um or on the layers next to those nets
      - qualification: 9 pins, a rerouted response net at 1.52 ns after a detour; rejected
      - back to 1 um on their own layer
-   * - final: 1 um halo on their own layer
+   * - 1 um halo on their own layer
      - base: every item of slack and electrical passes; qualification: one pin over, input205/A (the
-       port net seq_time[37]) at 1.0005 ns against 1.0 ns
-     - listed as pending
+       port net seq_time[37], which the ECO had left at the limit) at 1.0005 ns against 1.0 ns. The fix's
+       wires crossing that port net on the layers next to its own added 0.28 fF of ground capacitance
+       (eight crossings)
+     - the halo also on the layers next to their own, but only for the nets that the ECO's list reads at
+       or over 1.0 ns (three of the four)
+   * - final: that halo
+     - both revisions: every item of slack and electrical passes
+     - none
 
 Figures
 -------
 
-The base revision with the mute passes the whole sign-off (``signoff run signoff/rfseq_mute.toml --record``,
-8 threads, 28 min): SIGNOFF PASS rfseq_mute, 30 passed, frozen and lock included. The qualification
-revision with the mute (``signoff/rfseq_qual_mute.toml --record``, 28 min) ends in SIGNOFF OPEN
-rfseq_qual_mute: 29 passed, the electrical item open on signoff/pending (slew at ss_100C_1v60 in both modes,
-input205/A 1.001 ns against 1.0 ns). Both records are in runs/signoff.csv.
+Both fixed revisions pass the whole sign-off (``signoff run signoff/rfseq_mute.toml --record`` and
+``signoff/rfseq_qual_mute.toml --record``, 8 threads, 28 and 29 min, on the layouts of commit 8e7ef29):
+SIGNOFF PASS rfseq_mute and SIGNOFF PASS rfseq_qual_mute, 30 passed each, frozen and lock included. Both
+records are in runs/signoff.csv. An earlier record of the qualification revision, with the halo on the
+nets' own layer alone, ended in SIGNOFF OPEN on input205/A at 1.0005 ns.
 
 .. list-table:: Fixed revisions against release 1.2 (sign-off)
    :header-rows: 1
@@ -166,7 +172,7 @@ input205/A 1.001 ns against 1.0 ns). Both records are in runs/signoff.csv.
      - 0.774 / 1.272 ns
      - 0.771 / 1.262 ns
      - 0.773 / 1.272 ns
-     - 0.768 / 1.261 ns
+     - 0.768 / 1.258 ns
    * - hold (ff_n40C_1v95)
      - 0.093 ns
      - 0.095 ns
@@ -196,7 +202,7 @@ input205/A 1.001 ns against 1.0 ns). Both records are in runs/signoff.csv.
      - none
      - none
      - none
-     - input205/A 1.0005 ns (1.0 ns)
+     - none
    * - port skew
      - 0.124 ns
      - 0.121 ns
@@ -209,9 +215,9 @@ input205/A 1.001 ns against 1.0 ns). Both records are in runs/signoff.csv.
      - 0.96%
    * - wire length
      - 3,465,448 um
-     - 3,484,132 um
+     - 3,484,042 um
      - not recorded
-     - 3,485,157 um
+     - 3,485,367 um
 
 The worst paths did not move: the fix's own paths are not among the twenty worst of any path group.
 The fix draws 0.046 mW more at the workload on the base revision (23.253 against 23.207 mW), the power
@@ -226,5 +232,5 @@ all eight scan chains shift on both; the clock report gives core_clk spreads of 
 host spread of 0.101 ns on both; hold buffers 0.61%; the spare report checks 277 pins of 107 used spares
 against the fix's list and the other 739 spares as before.
 
-Not done: a release run of release 1.3 from a clean checkout, and the second kind of repair (keeping the
+Not done: a release run of release 1.3 from a clean checkout, and the second kind of rerouting (keeping the
 held part of a changed net and routing only its new branch), which would keep met4 and via3 unchanged.

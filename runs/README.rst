@@ -174,11 +174,11 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 48.82%
    * - 14_channel_mute, qualification with the mute (sign-off: recorded run)
      - GDS of the fix
-     - 0.768 (func), 1.261 (shift)
+     - 0.768 (func), 1.258 (shift)
      - 0
      - 0.075 with 0.06 ns uncertainty (func and shift)
      - not recorded
-     - 0 (DRC, router), LVS clean, no antenna; one pin over the 1.0 ns transition limit (pending)
+     - 0 (DRC, router), LVS clean, no antenna
      - 407,653
      - 48.83%
 

@@ -19,20 +19,20 @@ rfseq,wire_length_um,3.46545e+06
 rfseq_mute,bench_channel_msps,10
 rfseq_mute,bench_latency_cycles,24
 rfseq_mute,cell_area_um2,407013
-rfseq_mute,computed_power_mw,23.2531
+rfseq_mute,computed_power_mw,23.2532
 rfseq_mute,core_area_um2,6.78906e+06
 rfseq_mute,die_area_um2,6.9008e+06
 rfseq_mute,excepted_endpoints,6052
 rfseq_mute,exceptions,12
-rfseq_mute,hold_slack_ns,0.094915
+rfseq_mute,hold_slack_ns,0.094608
 rfseq_mute,latency_spread_cycles,0
 rfseq_mute,max_delays_ns,12.5
 rfseq_mute,period_ns,12.5
-rfseq_mute,power_mw,73.2531
-rfseq_mute,setup_slack_ns,0.771331
+rfseq_mute,power_mw,73.2532
+rfseq_mute,setup_slack_ns,0.771329
 rfseq_mute,synth_cells,27070
 rfseq_mute,timed_endpoints,36470
-rfseq_mute,wire_length_um,3.48413e+06
+rfseq_mute,wire_length_um,3.48404e+06
 rfseq_qual,bench_channel_msps,10
 rfseq_qual,bench_latency_cycles,24
 rfseq_qual,cell_area_um2,407653
@@ -53,7 +53,7 @@ rfseq_qual,wire_length_um,3.46658e+06
 rfseq_qual_mute,bench_channel_msps,10
 rfseq_qual_mute,bench_latency_cycles,24
 rfseq_qual_mute,cell_area_um2,407653
-rfseq_qual_mute,computed_power_mw,23.2558
+rfseq_qual_mute,computed_power_mw,23.2559
 rfseq_qual_mute,core_area_um2,6.78906e+06
 rfseq_qual_mute,die_area_um2,6.9008e+06
 rfseq_qual_mute,excepted_endpoints,6052
@@ -62,8 +62,8 @@ rfseq_qual_mute,hold_slack_ns,0.074489
 rfseq_qual_mute,latency_spread_cycles,0
 rfseq_qual_mute,max_delays_ns,12.5
 rfseq_qual_mute,period_ns,12.5
-rfseq_qual_mute,power_mw,73.2558
+rfseq_qual_mute,power_mw,73.2559
 rfseq_qual_mute,setup_slack_ns,0.768313
 rfseq_qual_mute,synth_cells,27070
 rfseq_qual_mute,timed_endpoints,36470
-rfseq_qual_mute,wire_length_um,3.48516e+06
+rfseq_qual_mute,wire_length_um,3.48537e+06
