@@ -65,6 +65,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# settings given on make's command line, as the layout stages' stamps hold them: sorted, since make
+# hands them to each sub-make in the reverse order (so that with two or more of them every other level
+# read as changed and built the layout again), and without SIGNOFF_ARGS, which only the sign-off reads
+FLOW_OVERRIDES = $(sort $(filter-out SIGNOFF_ARGS=%,$(MAKEOVERRIDES)))
+
 # a name in the constraints that matches nothing, or a failed step, stops the flow
 define check_logs
 	@! grep -H -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)|\[ERROR' $(1)
@@ -118,7 +123,7 @@ $(NETLIST): $(STAMPS)/synth$(subst /,_,$(SYNTH_DIR)).sum
 	$(call stop_clock,synthesis_$(notdir $(SYNTH_DIR)))
 
 $(STAMPS)/floorplan.sum: FORCE | $(NETLIST)
-	$(call stamp,$(NETLIST) $(FLOW_SDC) $(FLOORPLAN_INPUTS) tools/flow.mk $(SRAM_LIB) $(SRAM_LEF),$(MAKEOVERRIDES))
+	$(call stamp,$(NETLIST) $(FLOW_SDC) $(FLOORPLAN_INPUTS) tools/flow.mk $(SRAM_LIB) $(SRAM_LEF),$(FLOW_OVERRIDES))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) && mkdir -p $(RESULTS)
@@ -132,7 +137,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call check_logs,$(LOGS)/1_*.log $(LOGS)/2_*.log)
 
 $(STAMPS)/place.sum: FORCE | $(RESULTS)/2_floorplan.odb
-	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLACE_INPUTS) tools/flow.mk,$(MAKEOVERRIDES))
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLACE_INPUTS) tools/flow.mk,$(FLOW_OVERRIDES))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(call start_clock,placement)
@@ -141,7 +146,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(call check_logs,$(LOGS)/3_*.log)
 
 $(STAMPS)/cts.sum: FORCE | $(RESULTS)/3_place.odb
-	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_INPUTS) tools/flow.mk,$(MAKEOVERRIDES))
+	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_INPUTS) tools/flow.mk,$(FLOW_OVERRIDES))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(call start_clock,clock_tree)
@@ -150,7 +155,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(call check_logs,$(LOGS)/4_*.log)
 
 $(STAMPS)/grt.sum: FORCE | $(RESULTS)/4_cts.odb
-	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(GRT_INPUTS) tools/flow.mk,$(MAKEOVERRIDES))
+	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(GRT_INPUTS) tools/flow.mk,$(FLOW_OVERRIDES))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(call start_clock,global_route)
@@ -159,7 +164,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(call check_logs,$(LOGS)/5_1_*.log)
 
 $(STAMPS)/route.sum: FORCE | $(RESULTS)/5_1_grt.odb
-	$(call stamp,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(ROUTE_INPUTS) tools/flow.mk,$(MAKEOVERRIDES))
+	$(call stamp,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(ROUTE_INPUTS) tools/flow.mk,$(FLOW_OVERRIDES))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(call start_clock,detailed_route)
@@ -169,7 +174,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 
 # final database, DEF, netlist and GDS; the GDS gets its pin shapes on the drawing datatype too
 $(STAMPS)/finish.sum: FORCE | $(RESULTS)/5_route.odb
-	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINISH_INPUTS) tools/flow.mk,$(MAKEOVERRIDES))
+	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINISH_INPUTS) tools/flow.mk,$(FLOW_OVERRIDES))
 
 $(FINAL_GDS): $(STAMPS)/finish.sum
 	$(call start_clock,finish)
@@ -265,7 +270,7 @@ endef
 eco: $(ECO_GDS)
 
 $(STAMPS)/eco.sum: FORCE | $(FINAL_GDS)
-	$(call stamp,$(FINAL_ODB) $(ECO_INPUTS) tools/flow.mk,$(ECO_SETTINGS) $(COUPLED_THRESHOLD) $(COUPLED_TRANSITION) $(MAKEOVERRIDES))
+	$(call stamp,$(FINAL_ODB) $(ECO_INPUTS) tools/flow.mk,$(ECO_SETTINGS) $(COUPLED_THRESHOLD) $(COUPLED_TRANSITION) $(FLOW_OVERRIDES))
 
 $(ECO_GDS): $(STAMPS)/eco.sum
 	rm -rf $(ECO) $(ECO_RESULTS) $(ORFS_WORK)/logs/sky130hd/rfseq/qual
