@@ -702,6 +702,9 @@ handoff-mute: $(call mute_handoff_files,base) $(call mute_handoff_files,qual)
 
 # own checks of each fixed revision: the mute cases and a scan shift through every chain on its netlist,
 # its equivalence with the patched RTL, the clock report on its extracted wires and the hold buffer share
+# the clock report reads the extracted wires of the hand-off views, so they are made from the same layout
+mute-checks-base: $(HANDOFF_MUTE_base)/rfseq_ss_100C_1v60.spef
+mute-checks-qual: $(HANDOFF_MUTE_qual)/rfseq_ss_100C_1v60.spef
 mute-checks-base mute-checks-qual: mute-checks-%: $(MUTE_FIX)/%/rfseq.gds
 	@failed=0; \
 	$(MAKE) --no-print-directory mute-bench-netlist MUTE_BENCH_NETLIST=$(MUTE_FIX)/$*/netlist.v \
