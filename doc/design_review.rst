@@ -323,7 +323,9 @@ the spare cells. The review of that change's plan found five faults.
      - make mute-fix, whose starts are the release 1.2 databases that
        make builds from the unchanged sources (the rebuilt base DEF equals
        release 1.2's), and the frozen checks of both fix configurations;
-       a release run of release 1.3 is not yet made
+       the release run of release 1.3 (run record Channel mute, Release
+       run), in which the release 1.2 configurations pass from the same
+       unchanged sources, their rtl and record checks included
    * - M5
      - A plain incremental route moves neighbouring wires and the clock
        trunk; the frozen clock_tree check compares only cells, places and
@@ -337,4 +339,9 @@ the spare cells. The review of that change's plan found five faults.
        nets_rerouted at the number of changed nets, and the frozen check
        holds via4 and met5.
      - goals and frozen of signoff/rfseq_mute.toml and
-       rfseq_qual_mute.toml; the clock report on both fixed revisions
+       rfseq_qual_mute.toml; the clock report on both fixed revisions.
+       No clock wire moved, but the new wires add coupling to 56 held
+       clock nets, and the host tree arrives 0.03 to 0.07 ns later
+       (domains 0.034 against 0.074 ns apart); hold passes at every
+       corner. A halo around clock nets is not yet part of the fix's
+       routing (run record Channel mute, Figures).

@@ -177,7 +177,7 @@ nets' own layer alone, ended in SIGNOFF OPEN on input205/A at 1.0005 ns.
      - 0.093 ns
      - 0.095 ns
      - 0.073 ns
-     - 0.075 ns
+     - 0.074 ns
    * - worst setup path (func)
      - u_multiplier.product[104] to u_multiplier.sum[36]
      - the same
@@ -228,9 +228,92 @@ Own checks on both fixed revisions (make mute-checks-base, mute-checks-qual, mut
 mute-bench-fails, all at 8 threads): the four mute cases pass on the patched RTL and at gate level on both
 fixed netlists; the twelve locked runs pass on the patched RTL; both bad patches are caught (90 and 30
 errors that the good copy does not show); eqcheck proves both fixed netlists equivalent to the patched RTL;
-all eight scan chains shift on both; the clock report gives core_clk spreads of 0.350 and 0.346 ns and a
-host spread of 0.101 ns on both; hold buffers 0.61%; the spare report checks 277 pins of 107 used spares
-against the fix's list and the other 739 spares as before.
+all eight scan chains shift on both; hold buffers 0.61%; the spare report checks 277 pins of 107 used
+spares against the fix's list and the other 739 spares as before. The clock report, as both release runs
+below give it, reads core_clk spreads of 0.343 and 0.339 ns (base and qualification with the mute; 0.344
+and 0.342 ns without), a host_clk spread of 0.144 ns on both (0.099 ns without) and the domains 0.034 and
+0.036 ns apart where they meet (0.074 and 0.073 ns without). The figures that this record first gave
+(0.350 and 0.346 ns, host 0.101 ns) were read against stale extracted wires: make mute-checks-base and
+mute-checks-qual did not depend on the hand-off SPEF that their clock report reads, so the manual runs
+paired the final fixed DEFs with the SPEF of an earlier mapping attempt. ``make signoff`` builds the
+hand-off views first, so the release runs were not affected; the two targets now depend on that SPEF.
 
-Not done: a release run of release 1.3 from a clean checkout, and the second kind of rerouting (keeping the
-held part of a changed net and routing only its new branch), which would keep met4 and via3 unchanged.
+The host tree's latency rose by 0.03 to 0.07 ns (earliest sink 3.162 to 3.190 ns, latest 3.260 to
+3.333 ns at the slow corner) although no clock wire moved: the new wiring runs beside held clock wires
+and adds coupling to them. Of 1,192 clock nets, 56 gain more than 1 fF and none loses any, comparing the
+base revision's hand-off SPEF at the slow corner with and without the mute (52 on the qualification
+revision); the most is the host trunk net
+clknet_2_0_0_host_clk, 0.094 to 0.118 pF, then clknet_6_4__f_clk (+13 fF) and clknet_6_1_0_clk (+11 fF).
+Holding the clock nets as special wiring keeps their shapes but not their neighbours, and the routing
+halo covers only the nets of the qualification ECO's coupled list. Hold still passes at every corner
+(0.095 and 0.074 ns, the latter with 0.06 ns of uncertainty), and where the domains meet the host tree
+still arrives before the core tree; a halo around the clock nets is the fix for a next metal-only change.
+
+Not done: the second kind of rerouting (keeping the held part of a changed net and routing only its new
+branch), which would keep met4 and via3 unchanged.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release NUM_CORES=8`` ran as one command on a clean clone of commit 9c36975, with
+the locked files beside it and an empty build folder, alone on the machine. Wall time 103 min 54 s (``time``);
+exit status 0. It builds both release 1.2 revisions from the unchanged sources, the qualification ECO
+once, the patched copy and both fixes, and runs the four sign-offs with the own checks after each. The
+verdict lines:
+
+.. code-block:: text
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rfseq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  frozen       5 of 5 items passed, 231 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rfseq_qual: 31 passed; not applicable: rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  frozen       7 of 7 items passed, 202 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rfseq_mute: 31 passed; not applicable: rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  frozen       7 of 7 items passed, 238 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rfseq_qual_mute: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check, not applicable in the ``--record`` runs above, passes in each of the four, so each run
+counts 31 checks but the base's (30, which freezes nothing); the extra bench of the mute cases does not
+count at a release, and the cases ran as own checks instead. Every own check passed: on the base and the
+qualification revision those of release 1.2 (floorplan, hold buffers, clock report, spare report,
+four-state outputs, equivalence of the placed and the ECO netlists, scan shift through all eight chains on
+both, the SRAM gating bench, the gate-enable report, the ECO check); for the fix, the twelve locked runs and
+the four mute cases on the patched RTL (make mute-bench), both bad patches caught (make mute-bench-fails:
+previous_channel 90 and host_reset_clears 30 errors that the good copy does not show), and on each fixed
+revision the mute cases at gate level, eqcheck against the patched RTL (EQUIVALENT, mode settled), scan
+shift through all eight chains, the clock report, the hold buffer share and the spare report with the
+fix's list (make mute-checks-base, mute-checks-qual).
+
+The layouts are those of the recorded runs: each sign-off's figures equal runs/signoff.csv (with the mute,
+base setup 0.771 ns func, hold 0.095 ns, computed power 23.253 mW, wire length 3,484,040 um;
+qualification setup 0.768 ns, hold 0.074 ns with 0.06 ns, computed power 23.256 mW; release 1.2's
+revisions 0.774 and 0.773 ns, hold 0.093 and 0.073 ns, 23.207 and 23.209 mW), which the record check
+judged on all four. The hand-off views of the four revisions were written (build/handoff, build/handoff/qual,
+build/handoff/mute and build/handoff/qual_mute; the last two with spares_used.tsv, nets_rerouted.txt and
+masks_changed.txt).
+
+The first release run, on a clean clone of f818326 in the same way, also ended with exit status 0 and the
+four verdicts SIGNOFF PASS (30, 31, 31 and 31 checks) with every own check passing and the same figures,
+but took 106 min 13 s: its log shows the base layout built five times and the qualification ECO run five
+times. make hands the settings of its command line to a sub-make in the reverse order, so with two of
+them (SIGNOFF_ARGS and NUM_CORES) the stamps that held them read as changed at every other level of make
+(the ECO check's and the fix checks' sub-makes), and the whole layout was built again. Each rebuild gave
+the same databases: the stamps of both fixes, which hold the hashes of the base's routed DEF, the ECO's
+final DEF and its coupled net list, were written once at the start and never changed. Commit 9c36975
+sorts those settings in the stamps and leaves SIGNOFF_ARGS out of them, since only the sign-off reads it;
+the run above built the base and ran the ECO once. Release 1.2's own release run (76 min) built its base
+twice for the same reason.

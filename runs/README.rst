@@ -169,16 +169,16 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 0
      - 0.095 (func and shift)
      - not recorded
-     - 0 (DRC, router), LVS clean, no antenna
+     - 0 (DRC, router), LVS clean, no antenna (release run in the record)
      - 407,013
      - 48.82%
    * - 14_channel_mute, qualification with the mute (sign-off: recorded run)
      - GDS of the fix
      - 0.768 (func), 1.258 (shift)
      - 0
-     - 0.075 with 0.06 ns uncertainty (func and shift)
+     - 0.074 with 0.06 ns uncertainty (func and shift)
      - not recorded
-     - 0 (DRC, router), LVS clean, no antenna
+     - 0 (DRC, router), LVS clean, no antenna (release run in the record)
      - 407,653
      - 48.83%
 
