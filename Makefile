@@ -753,3 +753,5 @@ scan-shift-routed: $(CHECKS)/scan_routed/netlist.v
 
 scan-shift-eco: $(CHECKS)/scan_eco/netlist.v
 	$(call scan_shift,$(CHECKS)/scan_eco/run,$<,$(SCAN_LOG))
+
+include analyses/analyses.mk

@@ -1,17 +1,12 @@
 #!/usr/bin/env python3
-"""sha256 of the final DEF and GDS files of each revision.
-
-A GDS stream carries the time at which it was written in its BGNLIB record and
-in every BGNSTR record, so two builds of the same layout differ in those bytes
-alone. The GDS hash is taken with those dates set to zero; the raw hash is
-printed beside it.
-"""
 
 import argparse
 import hashlib
 import struct
 import sys
 
+# a GDS stream carries its write time in BGNLIB and in every BGNSTR, so two builds of one layout differ
+# there alone; the hash is taken with those dates zeroed
 DATED_RECORDS = {0x0102, 0x0502}
 END_OF_LIBRARY = 0x0400
 
