@@ -83,7 +83,7 @@ define stop_clock
 	@echo "$$(date -u +%FT%TZ) $(1) $$(( $$(date +%s) - $$(cat $(STAMPS)/$(1).start) )) s" >> $(BUILD)/stage_times.txt
 endef
 
-.PHONY: all ci function synth floorplan place cts grt route finish handoff equivalence equivalence-synth early \
+.PHONY: mute-picture all ci function synth floorplan place cts grt route finish handoff equivalence equivalence-synth early \
 	check-floorplan check-clocks check-clocks-fails power-sources picture scan-shift four-state hold-buffers \
 	hold-buffers-cts check-floorplan-routed check-clocks-routed test-checks signoff eco eco-changes hold-buffers-eco \
 	check-clocks-qual equivalence-eco scan-shift-routed scan-shift-eco sram-activity sram-gating sram-gating-fails gate-enables \
@@ -444,6 +444,14 @@ worst-paths-qual: WORST_SPEF_DIR = $(HANDOFF_QUAL)
 worst-paths-qual: WORST_SDC_func = constraints/rfseq_qual_func.sdc
 worst-paths-qual: WORST_SDC_shift = constraints/rfseq_qual_shift.sdc
 worst-paths-qual: WORST_OUT = $(BUILD)/worst_paths/qual
+
+# the README's picture: the base revision with the mute, the fix's nets drawn over it
+mute-picture: doc/layout_mute.png
+doc/layout_mute.png: $(MUTE_FIX)/base/rfseq.gds scripts/mute_picture.tcl
+	LEF_FILES='$(LEF_FILES)' DEF_FILE=$(MUTE_FIX)/base/6_final.def NETS_FILE=$(MUTE_FIX)/base/nets_changed.txt \
+		WORK_DIR=$(MUTE_FIX)/base IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/mute_picture.tcl > $(MUTE_FIX)/base/picture.log 2>&1 \
+		|| { tail -20 $(MUTE_FIX)/base/picture.log; exit 1; }
 
 picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(RESULTS)/3_place.odb
