@@ -4,7 +4,7 @@
 .PHONY: analyses analyses-run analyses-tests layout-hashes layout-hashes-fails
 
 ANALYSES := build/analyses
-ANALYSIS_JOBS ?= 4
+ANALYSIS_JOBS ?= 6
 ANALYSIS_REVISIONS := base qual base_mute qual_mute
 KIT_TECH_LEF := $(SC_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
 KIT_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
@@ -119,8 +119,9 @@ analyses:
 	$(MAKE) --no-print-directory analyses-tests
 	@for report in $(ANALYSIS_REPORTS); do grep -E '^(temperature|crosstalk|em) ' $$report; done \
 		> $(ANALYSES)/summary.txt
-	@echo "hand-off analyses: $$(grep -c ': met' $(ANALYSES)/summary.txt) bounds met, \
-		$$(grep -c ': missed' $(ANALYSES)/summary.txt) missed, $$(grep -c ': finding' $(ANALYSES)/summary.txt) findings"
+	@met=$$(grep -c ': met' $(ANALYSES)/summary.txt); missed=$$(grep -c ': missed' $(ANALYSES)/summary.txt); \
+		findings=$$(grep -c ': finding' $(ANALYSES)/summary.txt); \
+		echo "hand-off analyses: $$met bounds met, $$missed missed, $$findings findings"
 	@grep -E ': (missed|finding)' $(ANALYSES)/summary.txt || true
 
 # each analysis script on a bad input and on a malfunction. The crosstalk summary takes the sessions of the base

@@ -345,3 +345,71 @@ the spare cells. The review of that change's plan found five faults.
        (domains 0.034 against 0.074 ns apart); hold passes at every
        corner. A halo around clock nets is not yet part of the fix's
        routing (run record Channel mute, Figures).
+
+Release 1.4 adds analyses of crosstalk, temperature and electromigration for the chip team and changes no
+layout. The review of that plan found five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - H1
+     - Timing each crosstalk effect alone is no bound. Doubling every clock net's coupling slows launch
+       and capture branches together, so hold moves only by their difference, and core_clk and host_clk
+       share no path inside the block, so one tree shifting against the other is never shown, though the
+       mute fix moved the host trunk from 0.094 to 0.118 pF and the domains from 0.074 to 0.034 ns apart.
+     - high
+     - One session per mode and corner reads the maximum parasitics with coupling to other nets doubled
+       and the minimum parasitics without it, clock reconvergence pessimism removal on. The timer's own
+       coupling factor acts as one above zero, so the doubled and removed copies are written beforehand.
+       Spread at the port registers and the domain offset are given as early and late ranges.
+     - make analyses, crosstalk (run record Hand-off analyses, Crosstalk): the bound misses functional
+       setup at the slow corner and hold at both corners on every revision, listed with their paths and
+       neighbours
+   * - H2
+     - An RMS current from switched capacitance and toggle rate alone is an average: a 0.15 pF clock net
+       at 1.95 V with 0.1 ns edges averages 23 to 47 uA but carries about 0.43 mA RMS, half of a 0.14 um
+       met1 wire's limit. The layout tool's extraction read 41 fF where the sign-off's read 58 fF on one
+       net, and the kit's limits hold at 90 C for a part signed off at 100 C.
+     - high
+     - Charge per edge and the driver's edge time from the timer at 1.95 V give average, RMS and peak
+       current; the sign-off's extraction tool and rules; the limits derated to 100 C by Black's equation
+       (Ea 0.9 eV, n 2, factor 0.680).
+     - make analyses, em_grid and em_signal (run record Hand-off analyses, Electromigration): the grid
+       meets the bar, three clock nets miss it on RMS in the whole-net bound
+   * - H3
+     - At -40 C the cells have about 32% more transition at 100 fF and 25% less maximum capacitance, so a
+       timing run at the added corners fails the electrical items of the qualification revisions
+       wherever the ECO left nets near 1.0 ns, whatever the slack; some arcs are 20 to 32% slower, so
+       setup can miss; and make signoff passes SIGNOFF_ARGS, which the sign-off refuses with --only.
+     - high
+     - The slack items are read from report.json, not from the verdict; slew and capacitance at the new
+       corners are findings against limits set at the slow corner only; the runs never take
+       SIGNOFF_ARGS; a cold setup miss is fixed in the RTL in a later change.
+     - make analyses, temperature (run record Hand-off analyses, Temperature): functional setup misses
+       by 1.09 ns at ss_n40C_1v60 in the complex multiplier's sum; the specification states the range
+       that the sign-off covers
+   * - H4
+     - Checks that fail only on a malfunction can never be seen failing on the planned bad inputs, which
+       cause misses; checks that fail on a miss would make make signoff fail on the unchanged, passing
+       layouts; and a test of the temperature runs would test the sign-off's own timing.
+     - medium
+     - make analyses is a target of its own, run after make signoff and outside its result. It fails only
+       when an analysis cannot run and prints each bound met or missed. The crosstalk and
+       electromigration scripts are seen reporting a miss on a bad input and failing on a malfunction;
+       the temperature runs get no such test; misses go to the records and open items, not to pending.
+     - make analyses-tests (run record Hand-off analyses, Checks)
+   * - H5
+     - No hashes of release 1.3's databases were recorded, and the record check allows 0.25 ns of slack
+       drift, so "the same databases" could not be shown.
+     - low
+     - The four final DEFs and GDS files of release 1.3, built at 8 threads from a clean clone, are hashed
+       into runs/layout_hashes.tsv before any change, the GDS with its write dates zeroed; make
+       layout-hashes compares a build with them.
+     - make layout-hashes and layout-hashes-fails; the release run of release 1.4 (run record Hand-off
+       analyses, Release run)

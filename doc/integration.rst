@@ -227,14 +227,47 @@ windowed rules were not evaluated. The block's density over the whole
 die is far below those minimums on every layer, and the chip's fill must
 raise it. The block's sign-off does not run the density rules.
 
+Crosstalk, temperature and currents
+-----------------------------------
+
+The block's sign-off times setup at ss_100C_1v60 and hold at ff_n40C_1v95
+(and tt_025C_1v80), with each coupling capacitance counted once, as if to
+ground. The hand-off analyses of release 1.4 (run record Hand-off
+analyses, ``make analyses``) go beyond that on the four revisions of
+release 1.3 and changed no layout. The chip team should take these
+results into its own sign-off:
+
+- Temperature. At ss_n40C_1v60 functional setup misses by about 1.09 ns in
+  the complex multiplier's final sum, on every revision, because the kit's
+  cells are slower cold at 1.60 V. The block is therefore signed off for
+  a junction temperature of 100 C at the slow corner and -40 C at the
+  fast corner only. Operation near -40 C at 1.60 V is not covered. Hold at
+  ff_100C_1v95 passes on every revision (0.077 ns worst, qualification
+  revision), and shift-mode setup keeps 0.09 ns cold. Transition at
+  ss_n40C_1v60 exceeds the slow corner's limit on 5 to 7 pins of the base
+  revisions and on 1,061 to 1,101 pins of the qualification revisions.
+- Crosstalk. With every neighbour switching against late arrivals and
+  with early ones, functional setup at the slow corner misses by up to
+  1.09 ns on the memory port's response path and hold misses by up to
+  0.38 ns at both corners, mostly from coupling on the clock trees, where
+  core_clk and host_clk meet among other places. This is a bound without
+  a noise engine, and no glitch analysis was made. A chip flow with
+  crosstalk-aware timing should time the block flat from its SPEF, which
+  keeps the coupling capacitances.
+- Currents. Every grid strap, rail and via array carries at most 0.59 of
+  its limit derated to 100 C at the IR analysis's load. Three clock nets
+  exceed the derated RMS limit on their narrowest met2 wire (ratio up to
+  1.18) when the whole net's current, with every coupling doubled, is put
+  on that wire; every other signal net stays under 0.5.
+
 Hand-off views
 --------------
 
 ``make`` builds the views of the base revision under build/handoff and
-those of the qualification revision under build/handoff/qual, and those
-of the two revisions with the channel mute under build/handoff/mute and
-build/handoff/qual_mute, each with the fix's lists of spares used, nets
-rerouted and masks changed: the
+those of the qualification revision under build/handoff/qual, and ``make
+handoff-mute`` those of the two revisions with the channel mute under
+build/handoff/mute and build/handoff/qual_mute, each with the fix's lists
+of spares used, nets rerouted and masks changed: the
 layout tool's database and its DEF, the GDS, the LEF abstract, Liberty
 for each corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), the netlist,
 the SPEF for each corner and the SDC of each mode (func and shift). The
@@ -249,3 +282,12 @@ zero, so the views carry the tree's own insertion delay from clk and
 host_clk. The SRAM macros have a typical view only, so paths through
 them are estimates at the other corners, with twice the cells' derate on
 the macros' own delays.
+
+The views cover the three corners above and count each coupling
+capacitance once; they carry no crosstalk and no corner at the kit's
+other temperature. The SPEF files are extracted from the layout tool's
+database, whose cut layers carry no resistance, so their networks differ
+from the sign-off's extraction, which sets the kit's cut resistances.
+Timed with the sign-off's extraction, the base revision with the mute
+has 0.412 ns of core_clk spread and its domains 0.069 ns apart, against
+0.343 and 0.034 ns from these SPEF files.

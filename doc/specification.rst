@@ -512,6 +512,16 @@ whose Liberty view is typical only. Every clock has 0.4 ns of setup and
 another 0.25 ns of each, for the skew allowed between the two clock ports.
 The core-net transition limit is 1.5 ns.
 
+The sign-off covers a junction temperature of 100 C at the slow corner
+(ss_100C_1v60, setup) and -40 C at the fast corner (ff_n40C_1v95, hold),
+with the typical corner at 25 C. The kit's other temperature at the same
+voltages lies outside it. The hand-off analyses of release 1.4 found that
+functional setup misses by about 1.09 ns at ss_n40C_1v60 in the complex
+multiplier's final sum, and that transition there exceeds the slow
+corner's limits on some pins, while hold at ff_100C_1v95 passes. Setup
+on the slow process at 1.60 V is therefore signed off at a junction temperature
+of 100 C only. Temperatures between -40 C and 100 C were not timed.
+
 .. list-table:: Port budgets inside the block
    :header-rows: 1
 
@@ -854,3 +864,14 @@ the spares. The routed evening-out of the clock tree now judges each
 clock on its own and trims the host tree back to its offset (section
 Clock tree and scan). Release 1.2 is commit 85d4461, whose
 release run passed both revisions.
+
+Release 1.3 adds the per-channel mute of section Channel mute to both
+revisions as a metal-only fix on the spare cells. Release 1.3 is commit
+9c36975, whose release run passed all four revisions.
+
+Release 1.4 changes no layout, source or sign-off configuration of
+release 1.3. It adds the hand-off analyses of crosstalk, the kit's other
+temperature and electromigration (``make analyses``), whose bounds are
+findings for the chip team and not targets of this specification, and a
+comparison of each build with the recorded hashes of release 1.3's
+databases (``make layout-hashes``).

@@ -181,9 +181,29 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 0 (DRC, router), LVS clean, no antenna (release run in the record)
      - 407,653
      - 48.83%
+   * - 15_hand_off_analyses, crosstalk bound on the four revisions of release 1.3
+     - analysis of the routed layouts, no layout built
+     - -1.012 to -1.093 (func, ss_100C_1v60, bound)
+     - -2.391 to -26.877 (func, ss_100C_1v60, bound)
+     - -0.266 to -0.313 (ff_n40C_1v95, bound)
+     - not run
+     - not run
+     - as release 1.3
+     - as release 1.3
+   * - 15_hand_off_analyses, sign-off timing at ss_n40C_1v60 and ff_100C_1v95
+     - analysis of the routed layouts, no layout built
+     - -1.087 to -1.095 (func, ss_n40C_1v60)
+     - not recorded
+     - 0.077 to 0.098 (ff_100C_1v95)
+     - not run
+     - not run
+     - as release 1.3
+     - as release 1.3
 
 12_worst_paths reads the routed layouts of releases 1.0 and 1.1 (worst setup and hold paths, ten worst
 hold endpoints) and traces why release 1.0's setup slack fell from 0.859 to 0.554 ns; it builds no
 layout. 13_spare_cells also gives the worst paths of release 1.2 on the same reading.
 14_channel_mute also gives the attempts of the fix's mapping, each judged by a sign-off run of some checks
 on both fixed layouts.
+15_hand_off_analyses times the four revisions of release 1.3 at the kit's other temperature and with a
+crosstalk bound, and holds their currents to the kit's electromigration limits; it builds no layout.
