@@ -317,7 +317,12 @@ on a malfunction:
 
 The temperature runs are the sign-off's own timing and have no such test. These tests need the routed
 databases and the sign-off's IR and activity outputs, which only make signoff builds, so they are not in
-make ci.
+make ci. make ci runs tests/test_analyses.py instead, on small inputs written for it
+(tests/cases/crosstalk, tests/cases/temperature): the coupling copies (doubled, removed on clock nets
+alone, one raised, a net's coupling to itself kept), the crosstalk summary reporting a negative bound with
+its neighbours and failing on a removed section or an unparsed line, the temperature reader reporting a
+cold setup miss and failing on a missing item, and the GDS hash ignoring the write dates but not a changed
+coordinate, and failing on a cut stream.
 
 Open
 ----
