@@ -233,15 +233,8 @@ the macro and pin placement and every target of release 1.1 stay. The
 routed evening-out of the clock tree now judges each clock on its own,
 and the host tree is trimmed back to its offset afterwards.
 
-.. image:: layout.png
-   :width: 600
-
-The picture is the routed layout of the base revision of release 1.2.
-Eight waveform banks stand in two rows, with the event table at the west
-end and the weight memory at the east end of the band between them. The
-host port is on the west edge and the sample stream on the east edge.
-doc/spares.png marks the spare cell groups on the same layout
-(``make spare-report`` draws it).
+doc/spares.png marks the spare cell groups on the routed layout of the
+base revision of release 1.2 (``make spare-report`` draws it).
 
 Status
 ~~~~~~
