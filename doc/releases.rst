@@ -14,6 +14,62 @@ rest on the SRAM macros' typical-only view and on the specification's
 5 mW per macro, so they are estimates (run record First routed database
 and whole sign-off).
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 113a031. It adds the hand-off analyses that the
+sign-off does not make: timing at the kit's other temperature at the
+signed voltages (ss_n40C_1v60 and ff_100C_1v95), a crosstalk bound, and
+electromigration of the grid and the signal nets against the kit's
+limits derated to 100 C (``make analyses``, run record Hand-off
+analyses). It also makes the README short and moves the long tables and
+release notes here. No layout, source, flow script, fix script or
+sign-off configuration of release 1.3 changed, and the four layouts are
+those of release 1.3 byte for byte (the GDS files with their write dates
+set to zero, runs/layout_hashes.tsv).
+
+Status
+~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release NUM_CORES=8`` on a clean clone of
+113a031 with the locked files beside it ended in SIGNOFF PASS on all
+four revisions (rfseq 30 checks, rfseq_qual, rfseq_mute and
+rfseq_qual_mute 31 each) with every own check passing, in 82 min 1 s.
+``make analyses NUM_CORES=8`` on the databases that it built took
+12 min 24 s and printed 68 bounds met, 28 missed and 12 findings, and
+``make layout-hashes`` found the four DEFs and GDS files equal to
+release 1.3's hashes (8 of 8). The sign-off figures are those of release
+1.3 in the tables below, and the analyses' figures are those of the run
+record (run record Hand-off analyses, Release run). Nothing is on the
+pending list.
+
+The analyses' bounds are not the specification's targets; their misses
+are findings for the chip team and later changes:
+
+- Functional setup at ss_n40C_1v60 misses by 1.087 to 1.095 ns on every
+  revision, in the complex multiplier's final sum (172 to 176
+  endpoints). A faster adder or a pipeline stage in the RTL and a new
+  layout would fix it. Transition and capacitance at that corner exceed
+  the slow corner's limits on 5 to 1,101 pins.
+- The crosstalk bound (coupling doubled for late arrivals, removed for
+  early ones) misses functional setup at ss_100C_1v60 (down to
+  -1.093 ns, memory port response path) and hold at both corners (down
+  to -0.383 ns, mostly from the clock trees).
+- Three clock nets exceed the derated RMS limit on their narrowest met2
+  wire (1.181 worst) in a bound that puts the whole net's current on
+  that wire. The grid (0.586 worst) and the other nets (0.493 worst)
+  are within the limits.
+- No glitch analysis was made: no installed tool has a noise engine.
+  The timer's own coupling factor acts as one for any value above zero,
+  so the bound reads doubled and removed copies of the SPEF instead.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` (through ``.ci/run``) passed on a clean checkout of 113a031
+with the locked files beside it and an empty HOME, in 689 s, with the
+analyses scripts' tests (tests/test_analyses.py, 11 tests) in it.
+
 Release 1.3
 -----------
 

@@ -15,7 +15,8 @@ The patch adds to the host interface an exact decode of word 7 (byte address 0x0
 that load byte 0 of a write with its strobe and clear while both domains are in reset, read-back into bits
 7:0 and OKAY in place of DECERR for that address; and to the output stage the MUTE bit of the channel
 whose sample is registered next, which clears the stream data and the channel's gate. Synthesized, the
-patched RTL gives 26,985 cells against 26,798 (make mute-synth).
+patched RTL gives 27,070 cells against 26,798 (make mute-synth; its FLOW-040 note counts the ten macros
+too, 27,080 against 26,808).
 
 On the layout the same function is built from spares and the existing nets, cell by cell as spares.py
 writes it:
@@ -299,7 +300,7 @@ shift through all eight chains, the clock report, the hold buffer share and the 
 fix's list (make mute-checks-base, mute-checks-qual).
 
 The layouts are those of the recorded runs: each sign-off's figures equal runs/signoff.csv (with the mute,
-base setup 0.771 ns func, hold 0.095 ns, computed power 23.253 mW, wire length 3,484,040 um;
+base setup 0.771 ns func, hold 0.095 ns, computed power 23.253 mW, wire length 3,484,042 um;
 qualification setup 0.768 ns, hold 0.074 ns with 0.06 ns, computed power 23.256 mW; release 1.2's
 revisions 0.774 and 0.773 ns, hold 0.093 and 0.073 ns, 23.207 and 23.209 mW), which the record check
 judged on all four. The hand-off views of the four revisions were written (build/handoff, build/handoff/qual,

@@ -10,8 +10,8 @@ figure, and fails only when an analysis cannot run. The bounds are not the speci
 miss is a finding for the chip team and a later change, and nothing is pending.
 
 Unless a section says otherwise, the figures come from ``make analyses NUM_CORES=8`` on the working
-build, whose four final DEFs and GDS files equal the hashes below, and they equal those of the release
-run (section Release run).
+build, whose four final DEFs and GDS files equal the hashes below. The release run of commit 113a031
+gave the same figures on the same layouts (section Release run).
 
 Databases
 ---------
@@ -323,6 +323,35 @@ alone, one raised, a net's coupling to itself kept), the crosstalk summary repor
 its neighbours and failing on a removed section or an unparsed line, the temperature reader reporting a
 cold setup miss and failing on a missing item, and the GDS hash ignoring the write dates but not a changed
 coordinate, and failing on a cut stream.
+
+Release run
+-----------
+
+Release 1.4 is commit 113a031. ``make signoff SIGNOFF_ARGS=--release NUM_CORES=8`` ran on a clean clone
+of it with the locked files beside it, on an empty build folder, from 12:31:52 to 14:06:36 UTC, followed
+by ``make analyses NUM_CORES=8`` and ``make layout-hashes`` on the databases that it built
+(release14.sh in the build's cache folder; the log is not kept). Verdict lines::
+
+    SIGNOFF PASS rfseq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rfseq_qual: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS rfseq_mute: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS rfseq_qual_mute: 31 passed; not applicable: rebuilt, levels, faults
+    signoff rc=0 after 4921 s
+    analyses rc=0 after 744 s
+    hand-off analyses: 68 bounds met, 28 missed, 12 findings
+    layout hashes: 8 of 8 equal to runs/layout_hashes.tsv
+    layout-hashes rc=0
+
+The sign-off took 82 min 1 s and every own check of release 1.3 passed in it (make signoff ends non-zero
+otherwise); the analyses took 12 min 24 s. The four final DEFs and GDS files equal the hashes of release
+1.3's build (section Databases). Every figure with three decimals in the sections above was looked up in
+this run's build/analyses/summary.txt, crosstalk reports (build/analyses/crosstalk/REVISION/report.txt),
+electromigration reports and the analyses tests' logs, and each was found there; the endpoint and pin
+counts and the worst paths of the summary were read against the tables and are the same. So the figures
+of this record hold for release 1.4 as released. The sign-off figures of the four revisions are
+those of runs/signoff.csv and of release 1.3 (setup 0.774, 0.773, 0.771 and 0.768 ns in func, hold 0.093,
+0.073, 0.095 and 0.074 ns at ff_n40C_1v95, computed power 23.207, 23.209, 23.253 and 23.256 mW, wire
+length 3,465,448, 3,466,581, 3,484,042 and 3,485,367 um, from each report.json).
 
 Open
 ----

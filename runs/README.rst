@@ -199,6 +199,15 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - not run
      - as release 1.3
      - as release 1.3
+   * - 15_hand_off_analyses, release run of 113a031 (release 1.4), the four revisions and the analyses
+     - GDS of all four, SIGNOFF PASS on each; DEFs and GDS files equal to release 1.3's hashes
+     - 0.768 to 0.774 (func), 1.258 to 1.272 (shift)
+     - 0
+     - 0.073 to 0.095 (func and shift)
+     - not recorded
+     - 0 (DRC, router), LVS clean, no antenna
+     - 407,013 and 407,653, as release 1.3
+     - 48.82% and 48.83%
 
 12_worst_paths reads the routed layouts of releases 1.0 and 1.1 (worst setup and hold paths, ten worst
 hold endpoints) and traces why release 1.0's setup slack fell from 0.859 to 0.554 ns; it builds no
@@ -207,3 +216,5 @@ layout. 13_spare_cells also gives the worst paths of release 1.2 on the same rea
 on both fixed layouts.
 15_hand_off_analyses times the four revisions of release 1.3 at the kit's other temperature and with a
 crosstalk bound, and holds their currents to the kit's electromigration limits; it builds no layout.
+The release run of 113a031 rebuilt the four revisions of release 1.3 unchanged, signed them off and ran
+the analyses on them (record Hand-off analyses, Release run).
