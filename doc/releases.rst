@@ -67,8 +67,9 @@ Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make ci`` (through ``.ci/run``) passed on a clean checkout of 113a031
-with the locked files beside it and an empty HOME, in 689 s, with the
-analyses scripts' tests (tests/test_analyses.py, 11 tests) in it.
+with the locked files beside it and an empty HOME, in 309 s (5 min
+9 s), with the analyses scripts' tests (tests/test_analyses.py, 11
+tests) in it.
 
 Release 1.3
 -----------
