@@ -2,6 +2,7 @@
   "top": "rfseq",
   "files": [
     "rtl/rfseq_reset_sync.sv",
+    "rtl/rfseq_core_reset_sync.sv",
     "rtl/rfseq_clock_gate.sv",
     "rtl/rfseq_sram.sv",
     "rtl/rfseq_decompressor.sv",

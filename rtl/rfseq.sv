@@ -43,13 +43,19 @@ module rfseq #(
   // resets
   logic rst_n_sync;
   logic output_rst_n;
+  logic rst_n_ahead;
   logic host_rst_n_sync;
+  logic [7:0] mute;
+  logic       clear_half;
 
   // timebase
   logic        restart;
   logic [2:0]  slot;
   logic [47:0] timebase;
   logic        time_running;
+  logic        frame_begins;
+  logic [47:0] frame_base;
+  logic        frame_step;
 
   // event engine
   logic        event_select;
@@ -144,21 +150,17 @@ module rfseq #(
   assign scan_out = 8'd0;
 
   // reset synchronizers
-  rfseq_reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_reset_sync (
+  // one synchronizer releases the output stage and the rest of the core at the same edge
+  rfseq_core_reset_sync u_core_reset_sync (
     .clk(clk),
     .reset_n(rst_n),
     .test_mode(test_mode),
-    .reset_n_sync(rst_n_sync)
+    .output_reset_n(output_rst_n),
+    .core_reset_n(rst_n_sync),
+    .reset_ahead_n(rst_n_ahead)
   );
 
-  rfseq_reset_sync #(.ASYNC_ASSERT(1'b1)) u_output_reset_sync (
-    .clk(clk),
-    .reset_n(rst_n),
-    .test_mode(test_mode),
-    .reset_n_sync(output_rst_n)
-  );
-
-  rfseq_reset_sync #(.ASYNC_ASSERT(1'b0)) u_host_reset_sync (
+  rfseq_reset_sync u_host_reset_sync (
     .clk(host_clk),
     .reset_n(host_rst_n),
     .test_mode(test_mode),
@@ -171,6 +173,7 @@ module rfseq #(
     .host_rst_n(host_rst_n_sync),
     .clk(clk),
     .rst_n(rst_n_sync),
+    .rst_n_ahead(rst_n_ahead),
     .test_mode(test_mode),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
@@ -202,7 +205,9 @@ module rfseq #(
     .memory_request_data(memory_request_data),
     .memory_response_valid(memory_response_valid),
     .memory_response_error(memory_response_error),
-    .memory_response_data(memory_response_data)
+    .memory_response_data(memory_response_data),
+    .mute(mute),
+    .clear_half(clear_half)
   );
 
   // LATE (bit 5) is inserted by the host interface
@@ -393,18 +398,22 @@ module rfseq #(
     .restart(restart),
     .slot(slot),
     .timebase(timebase),
-    .time_running(time_running)
+    .time_running(time_running),
+    .frame_begins(frame_begins),
+    .frame_base(frame_base),
+    .frame_step(frame_step)
   );
 
   rfseq_event_engine u_engine (
     .clk(clk),
     .rst_n(rst_n_sync),
-    .host_rst_n(host_rst_n_sync),
+    .clear_half(clear_half),
     .test_mode(test_mode),
     .restart(restart),
     .slot(slot),
-    .timebase(timebase),
-    .time_running(time_running),
+    .frame_begins(frame_begins),
+    .frame_base(frame_base),
+    .frame_step(frame_step),
     .swap_request(swap_request),
     .write_pipeline_empty(write_pipeline_empty),
     .event_select(event_select),
@@ -562,6 +571,7 @@ module rfseq #(
     .sample_q(weighted_q),
     .gate(output_gate),
     .marker(output_marker),
+    .mute(mute),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tid(m_axis_tid),

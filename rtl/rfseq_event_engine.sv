@@ -1,12 +1,13 @@
 module rfseq_event_engine (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        host_rst_n,
+  input  logic        clear_half,
   input  logic        test_mode,
   input  logic        restart,
   input  logic [2:0]  slot,
-  input  logic [47:0] timebase,
-  input  logic        time_running,
+  input  logic        frame_begins,
+  input  logic [47:0] frame_base,
+  input  logic        frame_step,
   input  logic        swap_request,
   input  logic        write_pipeline_empty,
 
@@ -74,6 +75,15 @@ module rfseq_event_engine (
   logic        table_start;
   logic [6:0]  begin_index;
 
+  logic        boundary;
+  logic        boundary_armed;
+  logic [47:0] boundary_base;
+  logic        boundary_step;
+  logic        base_clk;
+  logic        evaluate;
+  logic        evaluate_armed;
+  logic [47:0] frame_value;
+  logic        value_clk;
   logic        compare_valid;
   logic [2:0]  chunk_equal;
   logic [2:0]  chunk_less;
@@ -129,10 +139,10 @@ module rfseq_event_engine (
     end
   end
 
-  // cleared only while both domains are in reset, so a reset of one domain
-  // alone never changes the half that the host writes.
+  // cleared after a host edge at which both domains are in reset, as MUTE is,
+  // so a reset of one domain alone never changes the half that the host writes
   always_ff @(posedge clk) begin
-    if (!rst_n && !host_rst_n) begin
+    if (clear_half) begin
       active_half <= 1'b0;
     end else if (take) begin
       active_half <= ~active_half;
@@ -245,33 +255,64 @@ module rfseq_event_engine (
     armed <= prefetched;
   end
 
-  // compare in two stages: 16-bit chunks, then the whole time
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      compare_valid <= 1'b0;
-    end else begin
-      compare_valid <= armed_valid & time_running & (slot == 3'd6) & ~restart;
-    end
+  // frame boundary
+  // the boundary's inputs are registered at the boundary edge and the compare
+  // that follows has no reset and ignores restarts, so a restart or a core
+  // reset after the boundary cannot undo its fire or skip. a record armed by
+  // the next edge still counts.
+  always_ff @(posedge clk) begin
+    boundary <= frame_begins;
+    boundary_armed <= (armed_valid & ~consume) | move;
+    evaluate <= boundary & ~consume;
+    evaluate_armed <= boundary_armed;
+    compare_valid <= evaluate & ~consume & (armed_valid | evaluate_armed);
   end
 
+  rfseq_clock_gate u_base_gate (
+    .clk(clk),
+    .enable(frame_begins),
+    .test_enable(test_mode),
+    .gated_clk(base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    boundary_base <= frame_base;
+    boundary_step <= frame_step;
+  end
+
+  rfseq_clock_gate u_value_gate (
+    .clk(clk),
+    .enable(boundary),
+    .test_enable(test_mode),
+    .gated_clk(value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    frame_value <= boundary_base + 48'(boundary_step);
+  end
+
+  // compare in two stages: 16-bit chunks, then the whole time
   for (genvar i = 0; i < 3; i++) begin : chunk
     always_ff @(posedge clk) begin
-      chunk_equal[i] <= armed.start_time[16*i +: 16] == timebase[16*i +: 16];
-      chunk_less[i] <= armed.start_time[16*i +: 16] < timebase[16*i +: 16];
+      chunk_equal[i] <= armed.start_time[16*i +: 16] == frame_value[16*i +: 16];
+      chunk_less[i] <= armed.start_time[16*i +: 16] < frame_value[16*i +: 16];
     end
   end
 
-  assign decide = compare_valid & ~restart;
+  assign decide = compare_valid;
   assign fire = decide & (&chunk_equal);
   assign skip = decide & (chunk_less[2] | (chunk_equal[2] & (chunk_less[1] | (chunk_equal[1] & chunk_less[0]))));
   assign consume = fire | skip;
 
+  // the late flag reaches the host domain even when the core enters reset
+  always_ff @(posedge clk) begin
+    late_skip <= skip;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      late_skip <= 1'b0;
       first_valid <= 1'b0;
     end else begin
-      late_skip <= skip;
       first_valid <= fire;
     end
   end
@@ -363,7 +404,8 @@ module rfseq_event_engine (
 
   assign weight_load = weight_stage[1] ? 8'd1 << (slot - 3'd3) : 8'd0;
 
-  // shadow half still read
+  // shadow half still read; set at the take as well, because busy is
+  // computed against the old active half in that cycle
   assign busy = (fired_valid & (fired_half != active_half))
               | (starting_valid & (start_half != active_half))
               | (|(channel_fetching & (channel_half ^ {8{active_half}})));
@@ -372,7 +414,7 @@ module rfseq_event_engine (
     if (!rst_n) begin
       shadow_busy <= 1'b0;
     end else begin
-      shadow_busy <= busy;
+      shadow_busy <= busy | take;
     end
   end
 

@@ -8,6 +8,7 @@ module rfseq_host_interface #(
   /* verilator lint_off SYNCASYNCNET */
   input  logic rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic rst_n_ahead,
   input  logic test_mode,
   input  logic s_axi_awvalid,
   output logic s_axi_awready,
@@ -45,7 +46,9 @@ module rfseq_host_interface #(
   output logic [31:0] memory_request_data,
   input  logic memory_response_valid,
   input  logic memory_response_error,
-  input  logic [31:0] memory_response_data
+  input  logic [31:0] memory_response_data,
+  output logic [7:0] mute,
+  output logic clear_half
 );
 
   localparam logic [1:0] OKAY = 2'd0;
@@ -54,6 +57,8 @@ module rfseq_host_interface #(
   localparam logic [31:0] IDENTITY = 32'h5246_0100 + 32'(TAPS);
 
   logic write_ready;
+  logic write_open;
+  logic read_open;
   logic read_ready;
   logic write_handshake;
   logic read_handshake;
@@ -75,6 +80,7 @@ module rfseq_host_interface #(
   logic is_register;
   logic is_coefficient;
   logic is_memory;
+  logic is_mute;
   logic [3:0] register_index;
   logic [1:0] coefficient_phase;
   logic [2:0] coefficient_tap;
@@ -85,15 +91,23 @@ module rfseq_host_interface #(
   logic swap_seen;
   logic late_stretch;
   logic late;
+  logic time_read;
   logic time_high_clk;
   logic [15:0] time_high;
 
   // address and data handshakes
-  // the readies come from flops to keep the port free of paths from the core domain, so a core reset
-  // that starts within a host cycle closes the port at the next host edge.
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
-  assign s_axi_arready = read_ready;
+  // the readies leave from core_clk flops that follow the ready flops one core edge later and fall at the
+  // core edge at which the core domain enters reset, also in the middle of a host cycle, so that no
+  // handshake is sampled while it is in reset. A change at that edge has 1.5 ns to the port under the
+  // 11 ns budget, so the ports are driven straight from these flops.
+  always_ff @(posedge clk) begin
+    write_open <= write_ready & rst_n_ahead;
+    read_open <= read_ready & rst_n_ahead;
+  end
+
+  assign s_axi_awready = write_open;
+  assign s_axi_wready = write_open;
+  assign s_axi_arready = read_open;
   assign write_handshake = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
   assign read_handshake = s_axi_arready & s_axi_arvalid;
   assign idle = ~(write_ready | read_ready | access_valid | memory_wait | s_axi_bvalid | s_axi_rvalid);
@@ -129,12 +143,14 @@ module rfseq_host_interface #(
 
   // address decode
   assign is_register = access_address[15:2] < 14'd6;
+  assign is_mute = access_address[15:2] == 14'd7;
   assign register_index = access_address[5:2];
   assign is_coefficient = (access_address[15:7] == 9'd2) & (32'(access_address[4:2]) < TAPS);
   assign coefficient_phase = access_address[6:5];
   assign coefficient_tap = access_address[4:2];
   assign is_memory = (access_address[15:10] == 6'b010000) | (access_address[15:10] == 6'b010100) | (access_address[15:13] == 3'b100);
   assign register_write = access_valid & access_write & ~is_memory;
+  assign time_read = ~access_write & is_register & (register_index == 4'd4);
 
   always_comb begin
     if (access_address[15]) begin
@@ -170,6 +186,8 @@ module rfseq_host_interface #(
           end
         end
       end
+    end else if (is_mute) begin
+      register_data = {24'd0, mute};
     end
   end
 
@@ -182,8 +200,11 @@ module rfseq_host_interface #(
     if (access_valid & ~is_memory) begin
       finish_write = access_write;
       finish_read = ~access_write;
-      if (~is_register & ~is_coefficient) begin
+      if (~is_register & ~is_coefficient & ~is_mute) begin
         finish_response = DECERR;
+      end else if (time_read & ~rst_n) begin
+        // the core reset has cleared the timebase since the handshake
+        finish_response = SLVERR;
       end else begin
         finish_data = register_data;
       end
@@ -312,13 +333,10 @@ module rfseq_host_interface #(
 
   assign swap_request = swap_flag & ~swap_seen;
 
-  // late skips, stretched to two core cycles so that a host edge sees them
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      late_stretch <= 1'b0;
-    end else begin
-      late_stretch <= late_skip;
-    end
+  // late skips, stretched to two core cycles so that a host edge sees them; no core reset, so that a
+  // skip just before one still sets LATE
+  always_ff @(posedge clk) begin
+    late_stretch <= late_skip;
   end
 
   always_ff @(posedge host_clk or negedge host_rst_n) begin
@@ -329,10 +347,24 @@ module rfseq_host_interface #(
     end
   end
 
+  // MUTE and the active half, a safety setting: a reset of either domain alone keeps them, so they are
+  // cleared only at a host edge at which both domains are in reset
+  always_ff @(posedge host_clk) begin
+    clear_half <= !host_rst_n && !rst_n;
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (!host_rst_n && !rst_n) begin
+      mute <= 8'd0;
+    end else if (register_write & is_mute & access_strobe[0]) begin
+      mute <= access_data[7:0];
+    end
+  end
+
   // TIME_HIGH, captured by every TIME_LOW read
   rfseq_clock_gate u_time_gate (
     .clk(host_clk),
-    .enable(access_valid & ~access_write & is_register & (register_index == 4'd4)),
+    .enable(access_valid & time_read & rst_n),
     .test_enable(test_mode),
     .gated_clk(time_high_clk)
   );

@@ -6,6 +6,7 @@ module rfseq_output_stage (
   input  logic signed [15:0] sample_q,
   input  logic              gate,
   input  logic              marker,
+  input  logic [7:0]        mute,
   output logic              m_axis_tvalid,
   output logic [31:0]       m_axis_tdata,
   output logic [2:0]        m_axis_tid,
@@ -21,9 +22,11 @@ module rfseq_output_stage (
   logic [4:0] refill;
   logic       valid;
   logic [2:0] channel;
+  logic       muted;
 
   assign valid = ~restart & (m_axis_tvalid | (refill == 5'd1));
   assign channel = m_axis_tvalid ? m_axis_tid + 3'd1 : 3'd0;
+  assign muted = mute[channel];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -51,9 +54,9 @@ module rfseq_output_stage (
       acq_marker <= 1'b0;
     end else begin
       m_axis_tvalid <= 1'b1;
-      m_axis_tdata <= {sample_q, sample_i};
+      m_axis_tdata <= muted ? 32'd0 : {sample_q, sample_i};
       m_axis_tid <= channel;
-      unblank[channel] <= gate;
+      unblank[channel] <= gate & ~muted;
       if (channel == 3'd0) begin
         acq_marker <= marker;
       end

@@ -7,13 +7,18 @@ module rfseq_timebase (
   output logic        restart,
   output logic [2:0]  slot,
   output logic [47:0] timebase,
-  output logic        time_running
+  output logic        time_running,
+  output logic        frame_begins,
+  output logic [47:0] frame_base,
+  output logic        frame_step
 );
 
   logic        load;
   logic        start;
   logic [47:0] load_value;
   logic        frame_end;
+  logic [47:0] next_timebase;
+  logic        next_running;
 
   // sequencer port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -51,21 +56,37 @@ module rfseq_timebase (
   // frame count
   assign frame_end = slot == 3'd5;
 
+  always_comb begin
+    next_timebase = timebase;
+    next_running = time_running;
+    if (load) begin
+      next_timebase = load_value;
+      next_running = start;
+    end else begin
+      if (time_running && (start || frame_end)) begin
+        next_timebase = timebase + 48'd1;
+      end
+      if (start) begin
+        next_running = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timebase <= 48'd0;
       time_running <= 1'b0;
-    end else if (load) begin
-      timebase <= load_value;
-      time_running <= start;
     end else begin
-      if (time_running && (start || frame_end)) begin
-        timebase <= timebase + 48'd1;
-      end
-      if (start) begin
-        time_running <= 1'b1;
-      end
+      timebase <= next_timebase;
+      time_running <= next_running;
     end
   end
+
+  // the frame that begins at the coming edge, while the timebase runs: the
+  // timebase register takes its value one edge later, so the value is formed
+  // here from the pins and the next state
+  assign frame_begins = rst_n & ((seq_load | seq_start) ? seq_start : (slot == 3'd4) & ~restart & time_running);
+  assign frame_base = seq_load ? seq_time : next_timebase;
+  assign frame_step = seq_load ? 1'b0 : seq_start ? next_running : 1'b1;
 
 endmodule
