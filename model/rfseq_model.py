@@ -5,6 +5,7 @@ SLOTS = 8
 FRAME = 8
 LATENCY = 24
 INPUT_EDGES = 4 * FRAME
+ARM_EDGES = 4
 RECORDS = 112
 DESCRIPTOR_BASE = 224
 HALF_WORDS = {"event": 256, "weight": 256, "wave": 2048}
@@ -74,7 +75,7 @@ def decode(address, taps):
     """The (kind, index) of a byte address, with kind None where nothing is mapped."""
     word = address & 0xFFFC
     registers = {0x0: "ID", 0x4: "CONTROL", 0x8: "STATUS", 0xC: "ERROR",
-                 0x10: "TIME_LOW", 0x14: "TIME_HIGH"}
+                 0x10: "TIME_LOW", 0x14: "TIME_HIGH", 0x1C: "MUTE"}
     if word in registers:
         return registers[word], 0
     if 0x100 <= word < 0x180:
@@ -192,6 +193,7 @@ class Sequencer:
         self.taps = taps
         self.memory = memory
         self.coefficient_changes = [(0, 0, coefficients)]
+        self.mute_changes = [(0, 0)]
         self.actions = []
 
     # scenario
@@ -203,6 +205,11 @@ class Sequencer:
 
     def both_in_reset(self, edge):
         self.actions.append((edge, 1, "both_reset", None))
+        self.mute_changes.append((edge, 0))
+
+    def mute(self, edge, value):
+        """MUTE as the stream and gate registers use it from edge on."""
+        self.mute_changes.append((edge, value & 0xFF))
 
     def restart(self, edge, load=False, start=False, value=0):
         assert load or start
@@ -223,6 +230,7 @@ class Sequencer:
 
     def _run_engine(self, end):
         actions = sorted(self.actions, key=lambda a: (a[0], a[1]))
+        entries = [a[0] + 1 for a in actions if a[2] == "core_fall"]
         cursor = 0
         self.fires = []
         self.late_edges = []
@@ -241,6 +249,7 @@ class Sequencer:
         engine_idle = True
         record = 0
         trigger = None
+        next_in_table = False
         swap_armed = False
         regime = None
 
@@ -253,11 +262,12 @@ class Sequencer:
                 self.status_changes.append((edge, status))
 
         def take_swap(edge):
-            nonlocal active, engine_idle, record, trigger, swap_armed
+            nonlocal active, engine_idle, record, trigger, next_in_table, swap_armed
             active ^= 1
             engine_idle = False
             record = 0
             trigger = edge
+            next_in_table = False
             swap_armed = False
 
         def end_regime(edge):
@@ -280,15 +290,6 @@ class Sequencer:
                     fall_edge, entry_edge = edge, edge + 1
                 elif kind == "core_rise":
                     leave_edge = edge + 1
-            if edge == entry_edge:
-                in_reset = True
-                running = False
-                held = base_value = 0
-                loaded = False
-                engine_idle = True
-                record = 0
-                swap_armed = False
-                self.time_changes.append((edge, False, 0, anchor))
             if in_reset and leave_edge is not None and edge > leave_edge:
                 in_reset = False
                 fall_edge = entry_edge = leave_edge = None
@@ -321,18 +322,17 @@ class Sequencer:
                 regime = Regime(start=edge)
                 self.time_changes.append((edge, running, base_value, anchor))
 
-            # compare at the frame boundary
-            if running and not in_reset and (edge - anchor) % FRAME == 0 and not engine_idle:
+            # compare at the frame boundary, whose outcome stands through a core reset entered at that edge
+            armed = not next_in_table or edge - trigger >= ARM_EDGES - 1
+            if running and not in_reset and (edge - anchor) % FRAME == 0 and not engine_idle and armed:
                 value = frame_value(edge)
                 low = self.memory.read(active, "event", 2 * record)
                 high = self.memory.read(active, "event", 2 * record + 1)
                 start_time = low | (high & 0xFFFF) << 32
                 if start_time <= value:
-                    if edge - trigger < FRAME:
+                    if not next_in_table and edge - trigger < FRAME:
                         raise AmbiguityError(
                             f"record {record} decided at edge {edge}, {edge - trigger} edges after it was armed")
-                    if settling:
-                        raise AmbiguityError(f"record {record} decided at edge {edge} as the core enters reset")
                     last = bool(high >> 30 & 1) or record == RECORDS - 1
                     if start_time == value:
                         fire = self._fire(edge, active, record, start_time, high)
@@ -342,6 +342,9 @@ class Sequencer:
                     else:
                         self.late_edges.append(edge)
                     if last and swap_armed:
+                        # the swap is taken a few edges after the boundary, and a core reset cancels it until then
+                        if any(edge <= entry <= edge + ARM_EDGES - 1 for entry in entries):
+                            raise AmbiguityError(f"swap at the boundary at edge {edge} meets a core reset")
                         take_swap(edge)
                     elif last:
                         engine_idle = True
@@ -349,6 +352,17 @@ class Sequencer:
                     else:
                         record += 1
                         trigger = edge
+                        next_in_table = True
+
+            if edge == entry_edge:
+                in_reset = True
+                running = False
+                held = base_value = 0
+                loaded = False
+                engine_idle = True
+                record = 0
+                swap_armed = False
+                self.time_changes.append((edge, False, 0, anchor))
 
             # host side
             for kind, args in due_actions:
@@ -393,6 +407,11 @@ class Sequencer:
                 return current, newer
         return current, None
 
+    def _muted(self, edge):
+        """MUTE bits of the samples sampled at edge, which were registered at the edge before."""
+        n = bisect.bisect_left(self._mute_edges, edge) - 1
+        return self._mute_values[n]
+
     def _channel_inputs(self, regime, channel):
         events = [f for f in regime.fires if f.mask >> channel & 1]
         inputs = []
@@ -411,6 +430,9 @@ class Sequencer:
     def run(self, end):
         """Expected ports at edges 1 to end: a list of (tvalid, tid, tdata, unblank, marker, alt_tdata)."""
         self._run_engine(end)
+        changes = sorted(self.mute_changes, key=lambda change: change[0])
+        self._mute_edges = [change[0] for change in changes]
+        self._mute_values = [change[1] for change in changes]
         trace = [(0, 0, 0, 0, 0, None)] * (end + 1)
         self.probes = []
         for regime in self.regimes:
@@ -423,7 +445,9 @@ class Sequencer:
                     if start > regime.end:
                         break
                     if n == 0 or start > events[n - 1].edge + LATENCY + c + gate_edges(events[n - 1].length, self.taps):
-                        self.probes.append((fire.edge, c, regime.start))
+                        # a channel muted at its first sample shows no gate rise to measure
+                        if not self._muted(start) >> c & 1:
+                            self.probes.append((fire.edge, c, regime.start))
             markers = [f.edge + LATENCY for f in regime.fires if f.marker]
             for edge in range(regime.start + 1, regime.end + 1):
                 gates = 0
@@ -431,7 +455,10 @@ class Sequencer:
                     events, starts, _, _ = channels[c]
                     n = bisect.bisect_right(starts, edge) - 1
                     if n >= 0 and edge < starts[n] + gate_edges(events[n].length, self.taps):
-                        gates |= 1 << c
+                        # a gate follows MUTE only at the channel's own slot
+                        slot = edge - (edge - regime.start - c) % SLOTS
+                        if not self._muted(slot) >> c & 1:
+                            gates |= 1 << c
                 marker = int(any(m <= edge < m + FRAME for m in markers))
                 if edge < regime.start + LATENCY:
                     trace[edge] = (0, 0, 0, gates, marker, None)
@@ -439,7 +466,7 @@ class Sequencer:
                 c = (edge - regime.start) % SLOTS
                 _, _, inputs, input_edges = channels[c]
                 n = bisect.bisect_right(input_edges, edge) - 1
-                if n < 0:
+                if n < 0 or self._muted(edge) >> c & 1:
                     trace[edge] = (1, c, 0, gates, marker, None)
                     continue
                 phase = (edge - input_edges[n]) // FRAME
@@ -454,7 +481,16 @@ class Sequencer:
                     if alt == data:
                         alt = None
                 trace[edge] = (1, c, data, gates, marker, alt)
+        self._check_probes(trace)
         return trace
+
+    def _check_probes(self, trace):
+        """Every probe must see its channel's first gate rise after the fire at the first sample."""
+        for fire, c, _ in self.probes:
+            rises = [edge for edge in range(max(fire, 1), min(fire + c + 64, len(trace) - 1) + 1)
+                     if trace[edge][3] >> c & 1 and not trace[edge - 1][3] >> c & 1]
+            if not rises or rises[0] != fire + LATENCY + c:
+                raise AmbiguityError(f"channel {c} of the fire at edge {fire} shows no gate rise at its first sample")
 
     # register checks
 

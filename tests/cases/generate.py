@@ -23,7 +23,13 @@ ACCESS_EDGES = 32
 SWAP_ARM_EDGES = 48
 COEF_EFFECT_EDGES = 56
 
+# an idle port accepts an access at the second host edge after it is presented, and the stream and gates
+# use a MUTE write from the third core edge after its handshake
+ACCEPT_EDGES = 4
+MUTE_EFFECT_EDGES = 3
+
 CONTROL, STATUS, ERROR, TIME_LOW, TIME_HIGH, ID = 0x4, 0x8, 0xC, 0x10, 0x14, 0x0
+MUTE = 0x1C
 STATUS_ACTIVE, STATUS_PENDING, STATUS_BUSY, STATUS_ENGINE = 1, 2, 4, 8
 
 
@@ -54,6 +60,8 @@ class Run:
         self.msps = None
         self.clears = []
         self.core_resets = []
+        self.host_resets = []
+        self.mute = 0
         self.coefs = [[0] * taps for _ in range(4)]
 
     # host script
@@ -67,6 +75,19 @@ class Run:
 
     def after(self, edges=0):
         return self.wait(self.cursor + edges)
+
+    def due(self, edge):
+        """A wait that the bench fails if the script reaches it more than two edges late."""
+        self.host.append((5, edge, 0, 0, 0, 0))
+        self.cursor = self.lower = edge
+        return edge
+
+    def accept_at(self, handshake):
+        """Wait so that the next access, presented to an idle port, is accepted at host edge handshake."""
+        present = handshake - ACCEPT_EDGES
+        if present % 2 == 0:
+            raise AmbiguityError(f"{self.name}: edge {handshake} is not a host edge")
+        return self.wait(present)
 
     def _access(self, line, edges):
         self.host.append(line)
@@ -90,9 +111,12 @@ class Run:
         self._access((4, address, value, mask, tries, 0), tries * ACCESS_EDGES)
 
     def write_read(self, address, data, strobe, expected):
-        _, last = self._access((6, address, data, strobe, expected, 0), 2 * ACCESS_EDGES)
+        first, last = self._access((6, address, data, strobe, expected, 0), 2 * ACCESS_EDGES)
         if address == ERROR and data & strobe & 1:
             self.clears.append(last)
+        if address == MUTE and strobe & 1:
+            self.mute = data & 0xFF
+            self.steps.append(("mute", first + MUTE_EFFECT_EDGES, last + MUTE_EFFECT_EDGES, self.mute))
 
     def read_time(self):
         self.wait(self.cursor)
@@ -223,6 +247,35 @@ class Run:
         first, last = self.write(ERROR, 1)
         self.clears.append(last)
 
+    # channel mute
+
+    def set_mute(self, value, strobe=0xF, **flags):
+        """A MUTE write that the stream and gates may use from any edge of its access."""
+        first, last = self.write(MUTE, value, strobe, **flags)
+        # no access is accepted before a reset that it waits for has ended
+        first = max([first] + [rise for fall, rise in self.core_resets + self.host_resets if fall <= last])
+        if strobe & 1:
+            self.mute = value & 0xFF
+        self.steps.append(("mute", first + MUTE_EFFECT_EDGES, last + MUTE_EFFECT_EDGES, self.mute))
+
+    def mute_at(self, effect, value):
+        """A MUTE write that the stream and gates use from core edge effect on."""
+        handshake = effect - MUTE_EFFECT_EDGES
+        present = handshake - ACCEPT_EDGES
+        if present % 2 == 0:
+            raise AmbiguityError(f"{self.name}: effect edge {effect} does not follow a host edge by three")
+        for fall, rise in self.core_resets + self.host_resets:
+            if fall <= handshake + 2 and present <= rise + 16:
+                raise AmbiguityError(f"{self.name}: MUTE write at edge {present} is near a reset")
+        self.wait(present)
+        self.write(MUTE, value)
+        self.mute = value & 0xFF
+        self.steps.append(("mute", effect, effect, self.mute))
+        return effect
+
+    def read_mute(self, first=False):
+        self.read(MUTE, self.mute, first=first)
+
     # sequencer port and resets
 
     def restart(self, edge, load=False, start=False, value=0):
@@ -253,6 +306,7 @@ class Run:
         """The coefficients clear, so the stream goes silent."""
         self.core.append((6, fall, fall_ps, 0))
         self.core.append((7, rise, rise_ps, 0))
+        self.host_resets.append((fall, rise))
         self.clears.append(fall + 4)
         zero = [[0] * self.taps for _ in range(4)]
         if self.coefs != zero:
@@ -264,6 +318,7 @@ class Run:
         self.host_reset(fall, rise, fall_ps, rise_ps)
         self.steps.append(("both_reset", rise))
         self.active = 0
+        self.mute = 0
 
     # model
 
@@ -285,6 +340,8 @@ class Run:
                 sequencer.core_reset(*step[1:])
             elif kind == "both_reset":
                 sequencer.both_in_reset(step[1])
+            elif kind == "mute":
+                sequencer.mute(step[2] if late_swaps else step[1], step[3])
         return sequencer
 
     def finish(self, end, folder):
@@ -300,10 +357,12 @@ class Run:
         (model, trace, lines), (_, other, other_lines) = runs
         for edge, (a, b) in enumerate(zip(trace, other)):
             if a[:5] != b[:5]:
-                raise AmbiguityError(f"{self.name}: edge {edge} depends on when a swap arms: {a} or {b}")
+                raise AmbiguityError(f"{self.name}: edge {edge} depends on when a swap arms or a MUTE write acts: "
+                                     f"{a} or {b}")
         for a, b in zip(lines, other_lines):
             if a != b:
-                raise AmbiguityError(f"{self.name}: host check {a} depends on when a swap arms: {b}")
+                raise AmbiguityError(f"{self.name}: host check {a} depends on when a swap arms or a MUTE write acts: "
+                                     f"{b}")
         self.sequencer = model
         self.trace = trace
         self.host = lines
@@ -1103,9 +1162,456 @@ def memory(run):
     return max(run.cursor, gate_end(run, start, base, 0x40, 2)) + 64
 
 
+# channel mute
+
+def slot_edge(start, channel, edge):
+    """First edge from edge on at which the stream registers a sample of channel, after a restart at start."""
+    return edge + (start + channel - 1 - edge) % SLOTS
+
+
+def first_sample_edge(start, base, time, channel):
+    """Edge at which the first sample of channel is registered for a record at time."""
+    return frame(start, base, time) + LATENCY + channel - 1
+
+
+def effect_edge(edge):
+    """First edge from edge on that a MUTE write can act at, three edges after a host edge."""
+    return edge + edge % 2
+
+
+def restart_at_parity(run, base, odd):
+    edge = run.after(16)
+    return run.restart(edge + (edge + odd) % 2, load=True, start=True, value=base)
+
+
+def mute_channel(run):
+    coefs = coefficients.recommended(run.taps)
+    power_up(run, coefs)
+
+    # read-back, byte strobes and the unmapped words around MUTE
+    run.read_mute()
+    run.set_mute(0xFFFFFF5A)
+    run.read_mute()
+    run.set_mute(0xFF, strobe=0xE)
+    run.read_mute()
+    run.set_mute(0x12345620, strobe=0x1, order=AW_FIRST, gap=2)
+    run.read_mute()
+    run.set_mute(0xFF, strobe=0x0)
+    for address in (0x0018, 0x0020, 0x00FC, 0x0180):
+        assert decode(address, run.taps)[0] is None
+        run.read(address, 0, resp=DECERR)
+        run.write(address, 0xFF, resp=DECERR)
+    run.read(MUTE | 3, 0x20)
+    run.write_read(MUTE, 0x124, 0xF, 0x24)
+    run.set_mute(0x20, order=W_FIRST, gap=1)
+    run.read_mute()
+
+    # channel 5 muted at its event, then 3 and 2 muted and cleared in mid-pulse
+    pulses = {0: (0, shaped("sinc", 24, 28000, run.rng)), 1: (24, shaped("gauss", 6, 26000, run.rng))}
+    sets = {p: weights(run.rng) for p in pulses}
+    base = 0x0000_0200_0000
+    records = [(base + 4, 0, 0xFF, True, False), (base + 244, 1, 0x2F, True, True)]
+    start_table(run, records, pulses, sets)
+    start = restart_at_parity(run, base, odd=False)
+    fire = frame(start, base, base + 4)
+    run.wait(fire + 200)
+    run.status_now(0, STATUS_PENDING)
+
+    # the new value applies at the channel slot that falls on the effect edge
+    first = run.mute_at(slot_edge(start, 3, fire + 400), 0x28)
+    run.read_mute()
+    run.read(0x0018, 0, resp=DECERR)
+    run.write(0x0018, 0x12345678, resp=DECERR)
+    run.status_now(0, STATUS_PENDING)
+    run.read_mute()
+    second = run.mute_at(slot_edge(start, 5, first + 200), 0x0C)
+    run.status_now(0, STATUS_PENDING)
+    run.mute_at(slot_edge(start, 2, second + 200) + 1, 0x00)
+    run.read_mute()
+    run.status_now(0, STATUS_PENDING)
+    return gate_end(run, start, base, base + 244, 6) + 64
+
+
+def mute_all(run):
+    coefs = coefficients.recommended(run.taps)
+    power_up(run, coefs)
+    pulses = {0: (0, shaped("chirp", 16, 26000, run.rng)), 1: (16, shaped("hard", 6, 28000, run.rng)),
+              2: (24, random_words(4, run.rng))}
+    sets = {p: weights(run.rng) for p in pulses}
+    base = 0x0000_7FFF_FF00
+    records = [(base + 4, 0, 0xFF, True, False), (base + 60, 1, 0xFF, True, False), (base + 160, 2, 0xFF, True, True)]
+    start_table(run, records, pulses, sets)
+    start = restart_at_parity(run, base, odd=True)
+    fire = frame(start, base, base + 4)
+
+    # every channel muted in mid-pulse, an event and its marker while muted, then every channel back
+    muted = run.mute_at(effect_edge(fire + 250), 0xFF)
+    run.status_now(0, STATUS_PENDING)
+    run.read_mute()
+    run.wait(frame(start, base, base + 60) + 100)
+    run.status_now(0, STATUS_PENDING)
+    run.mute_at(effect_edge(max(run.cursor + 16, muted + 400)), 0x00)
+    run.status_now(0, STATUS_PENDING)
+    run.read_mute()
+    return gate_end(run, start, base, base + 160, 4) + 64
+
+
+def mute_edges(run):
+    coefs = coefficients.recommended(run.taps)
+    power_up(run, coefs)
+    pulses = {0: (0, shaped("gauss", 4, 28000, run.rng)), 1: (8, shaped("sinc", 8, 26000, run.rng)),
+              2: (24, shaped("hard", 4, 24000, run.rng))}
+    sets = {p: weights(run.rng) for p in pulses}
+    base = 0x0000_0010_0000
+    t0, t1, t2 = base + 4, base + 90, base + 140
+    records = [(t0, 0, 0xEF, False, False), (t1, 1, 0x7E, True, False), (t2, 2, 0x40, False, True)]
+    start_table(run, records, pulses, sets)
+    start = restart_at_parity(run, base, odd=True)
+
+    # set at channel 2's first sample, so its gate never rises, and one edge after channel 1's, which plays one sample
+    run.mute_at(first_sample_edge(start, base, t0, 2), 0x06)
+
+    # between pulses a write may act at any edge of its access
+    run.wait(gate_end(run, start, base, t0, 4))
+    run.set_mute(0x18)
+    run.read_mute()
+
+    # cleared at the first sample of channel 4, whose gate rises as due, while channel 3 rises one slot
+    # late and channel 5, one edge later, stays muted
+    run.mute_at(first_sample_edge(start, base, t1, 4), 0x60)
+    run.status_now(0, STATUS_PENDING)
+
+    # cleared where a mid-pulse rise of channel 6 falls due, one edge after channel 5's slot
+    run.mute_at(slot_edge(start, 6, frame(start, base, t1) + 300), 0x00)
+
+    # set at the first sample of an event that follows another on channel 6 without a gap
+    second = run.mute_at(first_sample_edge(start, base, t2, 6), 0x40)
+    run.read_mute()
+    run.mute_at(slot_edge(start, 6, second + 120), 0x00)
+    return gate_end(run, start, base, t2, 4) + 64
+
+
+def mute_resets(run):
+    coefs = coefficients.recommended(run.taps)
+    power_up(run, coefs)
+    pulses = {0: (0, shaped("chirp", 20, 26000, run.rng)), 1: (24, shaped("gauss", 4, 28000, run.rng))}
+    sets = {p: weights(run.rng) for p in pulses}
+    base = 0x0000_0000_1000
+    records = [(base + 4, 0, 0x7F, True, False), (base + 100, 1, 0x80, False, True)]
+    start_table(run, records, pulses, sets)
+    run.load_table(records, pulses, sets)
+    start = start_timebase(run, base)
+    fire = frame(start, base, base + 4)
+
+    # core reset alone with channel 2 muted in mid-pulse, then MUTE read first after it and written first after another
+    muted = run.mute_at(effect_edge(slot_edge(start, 2, fire + 300) + 3), 0x04)
+    fall = muted + 200
+    run.core_reset(fall, fall + 12)
+    run.wait(fall + 4)
+    run.read_mute(first=True)
+    fall = run.cursor + 20
+    run.core_reset(fall, fall + 8)
+    run.wait(fall + 3)
+    run.set_mute(0x14, first=True)
+    run.read_mute()
+
+    # played again, with channels 2 and 4 muted from the event on
+    run.swap()
+    run.poll(STATUS, STATUS_ACTIVE * (run.active ^ 1) | STATUS_ENGINE, STATUS_ACTIVE | STATUS_ENGINE)
+    run.swap_taken()
+    start = start_timebase(run, base)
+    fire = frame(start, base, base + 4)
+
+    # host reset alone in mid-pulse, then MUTE written first after it and read first after another
+    fall = fire + 300
+    run.host_reset(fall, fall + 8)
+    run.wait(fall + 2)
+    run.set_mute(0x94, first=True)
+    run.read_mute()
+    fall = run.cursor + 20
+    run.host_reset(fall, fall + 8)
+    run.wait(fall + 2)
+    run.read_mute(first=True)
+    run.status_now(0, STATUS_PENDING)
+
+    # channels 2 and 7 cleared in mid-pulse after the host resets
+    run.mute_at(effect_edge(max(run.cursor + 16, fall + 100)), 0x90)
+    run.mute_at(effect_edge(frame(start, base, base + 100) + LATENCY + 64), 0x10)
+
+    # both resets together clear MUTE, which is read first after one and written first after another
+    fall = run.cursor + 40
+    run.both_resets(fall, fall + 12)
+    run.wait(fall + 4)
+    run.read_mute(first=True)
+    run.set_mute(0x03)
+    fall = run.cursor + 20
+    run.both_resets(fall, fall + 12)
+    run.wait(fall + 4)
+    run.set_mute(0x40, first=True)
+    run.read_mute()
+    run.set_coefficients(coefs, quiet=True)
+    run.swap()
+    run.poll(STATUS, STATUS_ACTIVE * (run.active ^ 1) | STATUS_ENGINE, STATUS_ACTIVE | STATUS_ENGINE)
+    run.swap_taken()
+    start = start_timebase(run, base)
+    return gate_end(run, start, base, base + 100, 4) + 64
+
+
+# races at a swap, a restart and a core reset
+
+def swap_write_race(run):
+    coefs = coefficients.recommended(run.taps)
+    power_up(run, coefs)
+    first = 40
+    pulses = {0: (first, shaped("chirp", 16, 26000, run.rng))}
+    sets = {0: weights(run.rng)}
+    base = 0x0000_0066_0000
+    time = base + 5
+    start_table(run, [(time, 0, 0x01, False, True)], pulses, sets)
+    b_pulses = {1: (8, shaped("gauss", 2, 28000, run.rng))}
+    b_sets = {1: weights(run.rng)}
+    run.load_table([(base + 7, 1, 0x02, True, True)], b_pulses, b_sets)
+    target = first + 12
+    old = pulses[0][1][12]
+
+    # a write to the playing pulse whose handshake meets the swap that the fire at T takes
+    start = None
+    for offset in (-1, -2, 0, 1):
+        if run.active == 0:
+            stop = run.after(8)
+            stop += (stop - start) % FRAME == 0
+            run.restart(stop, load=True, value=base)
+            run.wait(stop + 2)
+            run.swap()
+            run.poll(STATUS, STATUS_ACTIVE | STATUS_ENGINE, STATUS_ACTIVE | STATUS_ENGINE)
+            run.swap_taken()
+        run.swap()
+        run.status_now(STATUS_PENDING, STATUS_PENDING)
+        start = run.after(16)
+        start += (start + offset + 1) % 2
+        run.restart(start, load=True, start=True, value=base)
+        fire = frame(start, base, time)
+        run.accept_at(fire + offset)
+        run.store("wave", target, ~old, resp=SLVERR)
+        run.swap_taken()
+        run.status_now(STATUS_BUSY, STATUS_PENDING | STATUS_BUSY)
+        run.wait(gate_end(run, start, base, time, 16))
+    run.check("wave", target)
+    return run.cursor + 64
+
+
+def restart_after_fire(run):
+    coefs = coefficients.recommended(run.taps)
+    power_up(run, coefs)
+    pulses = {0: (0, shaped("hard", 2, 28000, run.rng))}
+    sets = {0: weights(run.rng)}
+    base = 0x0000_00FF_FFF0
+    time = base + 5
+    start_table(run, [(time, 0, 0x01, False, True)], pulses, sets)
+    b_pulses = {0: (8, shaped("sinc", 2, 26000, run.rng)), 1: (16, shaped("gauss", 3, 30000, run.rng))}
+    b_sets = {p: weights(run.rng) for p in b_pulses}
+    b_last = base + 13
+    run.load_table([(base + 12, 0, 0x0E, True, False), (b_last, 1, 0x30, False, True)], b_pulses, b_sets)
+    run.read(ERROR, 0)
+
+    # seq_start alone, a load of the fired time and a load of the next frame, one or two edges after the fire,
+    # then a second record at the fired time, which the restart's first boundary sees only from three edges on
+    restart = None
+    rounds = [(None, 1), (time, 2), (time + 1, 1), (None, 2), (time, 1), (time + 1, 2), (time, 2), (time, 3)]
+    for n, (load, delay) in enumerate(rounds):
+        if n == 6:
+            run.load_table([(time, 0, 0x01, False, False), (time, 0, 0x40, False, True)], {}, {})
+        if run.active == 0:
+            stop = run.after(8)
+            stop += (stop - restart) % FRAME == 0
+            run.restart(stop, load=True, value=base)
+            run.wait(stop + 2)
+            run.swap()
+            run.poll(STATUS, STATUS_ACTIVE | STATUS_ENGINE, STATUS_ACTIVE | STATUS_ENGINE)
+            run.swap_taken()
+        run.swap()
+        run.status_now(STATUS_PENDING, STATUS_PENDING)
+        start = start_timebase(run, base)
+        fire = frame(start, base, time)
+        restart = run.restart(fire + delay, load=load is not None, start=True, value=load or 0)
+        value = time + 1 if load is None else load
+        run.swap_taken()
+        run.wait(restart + 2 * FRAME)
+        late = n == 6
+        run.read(ERROR, int(late))
+        if late:
+            run.clear_late()
+        run.wait(max(run.cursor, frame(restart, value, b_last) + FRAME))
+        run.status_now(0, STATUS_PENDING)
+        run.wait(gate_end(run, restart, value, b_last, 3))
+    return run.cursor + 64
+
+
+def late_then_reset(run):
+    coefs = coefficients.recommended(run.taps)
+    power_up(run, coefs)
+    pulses = {0: (0, shaped("sinc", 2, 26000, run.rng)), 1: (8, shaped("hard", 2, 28000, run.rng))}
+    sets = {p: weights(run.rng) for p in pulses}
+    base = 0x0000_0000_7000
+    records = [(base + 10, 0, 0x01, False, False), (base + 2, 1, 0x02, False, True)]
+    start_table(run, records, pulses, sets)
+    run.load_table(records, pulses, sets)
+    run.read(ERROR, 0)
+
+    # the core domain enters reset k edges after the boundary that skips record 1
+    for n, k in enumerate((0, 2, 4, 1, 3, None)):
+        if n:
+            run.swap()
+            run.poll(STATUS, STATUS_ACTIVE * (run.active ^ 1) | STATUS_ENGINE, STATUS_ACTIVE | STATUS_ENGINE)
+            run.swap_taken()
+        start = run.after(16)
+        start = run.restart(start + start % 2, load=True, start=True, value=base)
+        skip = frame(start, base, base + 11)
+        if k is None:
+            break
+        fall = skip + k - 1
+        run.core_reset(fall, fall + 7)
+        run.wait(fall + 2)
+        run.read(ERROR, 1, first=True)
+        run.clear_late()
+        run.status_now(0, STATUS_PENDING)
+
+    # the same skip with no reset, while record 0 plays
+    run.wait(skip + 8)
+    run.read(ERROR, 1)
+    run.status_now(0, STATUS_PENDING)
+    return gate_end(run, start, base, base + 10, 2) + 64
+
+
+def ready_core_reset(run):
+    coefs = coefficients.recommended(run.taps)
+    power_up(run, coefs)
+    pulses = {0: (0, shaped("gauss", 2, 28000, run.rng))}
+    sets = {0: weights(run.rng)}
+    base = 0x100
+    records = [(base + 4, 0, 0xFF, True, True)]
+    start_table(run, records, pulses, sets)
+    run.load_table(records, pulses, sets)
+    start = start_timebase(run, base)
+    run.wait(gate_end(run, start, base, base + 4, 2))
+
+    # valid signals first sampled at host edge X, and the core domain entering reset at X or X + 1
+    kinds = ("mute", "id", "store", "check", "swap")
+    for n in range(2 * len(kinds)):
+        kind, entry = kinds[n // 2], n % 2
+        cycles = (4, 9)[(n // 2 + entry) % 2]
+        present = run.after(8)
+        present += 1 - present % 2
+        run.wait(present)
+        fall = present + 1 + entry
+        run.core_reset(fall, fall + cycles)
+        leave = fall + cycles + 1
+        if kind == "mute":
+            run.set_mute(0x11 << entry | n)
+        elif kind == "id":
+            run.read(ID, ID_BASE + run.taps)
+        elif kind == "store":
+            run.store("wave", 300 + n, 0x5A000000 | n << 8 | cycles)
+        elif kind == "check":
+            run.check("wave", 1)
+        else:
+            run.swap(earliest=leave + 1)
+
+        # accepted within four host cycles after the reset and answered in time
+        answer = 24 if kind in ("store", "check") else 8
+        run.due(leave + 2 * ACCEPT_EDGES + answer - 2)
+        if kind == "mute":
+            run.read_mute()
+        elif kind == "store":
+            run.check("wave", 300 + n)
+        elif kind == "swap":
+            run.poll(STATUS, STATUS_ACTIVE * (run.active ^ 1) | STATUS_ENGINE, STATUS_ACTIVE | STATUS_ENGINE)
+            run.swap_taken()
+        run.status_now(0, STATUS_PENDING)
+    return run.cursor + 64
+
+
+def time_read_reset(run):
+    coefs = coefficients.recommended(run.taps)
+    power_up(run, coefs)
+    pulses = {0: (0, shaped("chirp", 2, 26000, run.rng))}
+    sets = {0: weights(run.rng)}
+    base = 0x0002_8765_4320
+    start_table(run, [(base + 4, 0, 0x81, True, True)], pulses, sets)
+    start = start_timebase(run, base)
+    run.wait(gate_end(run, start, base, base + 4, 2))
+
+    # a TIME_LOW read accepted at host edge H, with the core domain entering reset at H + entry
+    for n, (entry, phase) in enumerate(((0, 7), (1, 7), (2, 7), (3, 1), (0, 3), (1, 5), (2, 1))):
+        value = base + (n << 32)
+        edge = run.after(16)
+        edge += edge % 2
+        edge += 2 * ((edge - start) % FRAME == 0)
+        start = run.restart(edge, load=True, start=True, value=value)
+        run.wait(start + 8)
+        run.read_time()
+        handshake = run.cursor + ACCEPT_EDGES
+        handshake += (start + phase - handshake) % FRAME
+        run.accept_at(handshake)
+        run.read(TIME_LOW, (value + (handshake - start) // FRAME) & 0xFFFFFFFF, resp=CUT if entry < 2 else OKAY)
+        fall = handshake + entry - 1
+        run.core_reset(fall, fall + 6)
+        run.read(TIME_HIGH, value >> 32)
+        run.status_now(0, STATUS_PENDING)
+    return run.cursor + 64
+
+
+def reset_overlap(run):
+    coefs = coefficients.recommended(run.taps)
+    power_up(run, coefs)
+    pulses = {0: (0, shaped("sinc", 3, 26000, run.rng))}
+    sets = {0: weights(run.rng)}
+    base = 0x0000_0000_0400
+    start_table(run, [(base + 4, 0, 0x3C, True, True)], pulses, sets)
+    start = start_timebase(run, base)
+    run.wait(gate_end(run, start, base, base + 4, 3))
+    run.set_mute(0xC3)
+    run.read_mute()
+    run.status_now(0, STATUS_PENDING)
+
+    # the host domain enters reset at host edge X and the core domain leaves it at X + 1
+    entry = run.after(16)
+    entry += 1 - entry % 2
+    run.core_reset(entry - 4, entry)
+    run.host_reset(entry - 2, entry + 8)
+    run.wait(entry + 2)
+    run.read_mute(first=True)
+    run.status_now(0, STATUS_PENDING)
+
+    # the host domain leaves reset at host edge Y and the core domain enters it at Y + 1
+    leave = run.after(16)
+    leave += 1 - leave % 2
+    run.host_reset(leave - 12, leave - 2)
+    run.core_reset(leave, leave + 6)
+    run.wait(leave + 2)
+    run.read_mute(first=True)
+    run.status_now(0, STATUS_PENDING)
+
+    # the core domain leaves reset at host edge X + 2, which finds both domains in reset
+    entry = run.after(16)
+    entry += 1 - entry % 2
+    run.core_reset(entry - 4, entry + 1)
+    run.host_reset(entry - 2, entry + 8)
+    run.steps.append(("both_reset", entry + 2))
+    run.active = 0
+    run.mute = 0
+    run.wait(entry + 2)
+    run.read_mute(first=True)
+    run.status_now(0, STATUS_PENDING)
+    return run.cursor + 64
+
+
 RUNS = {"workload": workload, "first_start": first_start, "swap_chain": swap_chain, "offsets": offsets,
         "core_reset": core_reset, "host_reset": host_reset, "saturation": saturation, "overlap": overlap,
-        "contention": contention, "axi": axi, "late": late, "memory": memory}
+        "contention": contention, "axi": axi, "late": late, "memory": memory,
+        "mute_channel": mute_channel, "mute_all": mute_all, "mute_edges": mute_edges, "mute_resets": mute_resets,
+        "swap_write_race": swap_write_race, "restart_after_fire": restart_after_fire, "late_then_reset": late_then_reset,
+        "ready_core_reset": ready_core_reset, "time_read_reset": time_read_reset, "reset_overlap": reset_overlap}
 
 
 def main():
