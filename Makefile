@@ -35,7 +35,6 @@ SYNTH_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_f
 FLOW_SDC := constraints/rfseq_flow.sdc
 
 include tools/flow.mk
-include tools/fix.mk
 
 # ORFS stages
 ORFS_WORK := $(abspath $(BUILD)/orfs)
@@ -83,18 +82,16 @@ define stop_clock
 	@echo "$$(date -u +%FT%TZ) $(1) $$(( $$(date +%s) - $$(cat $(STAMPS)/$(1).start) )) s" >> $(BUILD)/stage_times.txt
 endef
 
-.PHONY: mute-picture all ci function synth floorplan place cts grt route finish handoff equivalence equivalence-synth early \
+.PHONY: layout-picture all ci function synth floorplan place cts grt route finish handoff equivalence equivalence-synth early \
 	check-floorplan check-clocks check-clocks-fails power-sources picture scan-shift four-state hold-buffers \
 	hold-buffers-cts check-floorplan-routed check-clocks-routed test-checks signoff eco eco-changes hold-buffers-eco \
 	check-clocks-qual equivalence-eco scan-shift-routed scan-shift-eco sram-activity sram-gating sram-gating-fails gate-enables \
-	worst-paths worst-paths-qual eco-violators spare-report spare-report-placed spare-report-qual mute-source mute-synth mute-fix equivalence-mute equivalence-mute-base \
-	equivalence-mute-qual handoff-mute mute-checks-base mute-checks-qual scan-shift-mute-base \
-	scan-shift-mute-qual FORCE
+	worst-paths worst-paths-qual eco-violators spare-report spare-report-placed spare-report-qual cases-bench cases-bench-netlist cases-bench-fails reset-release reset-release-fails FORCE
 all: handoff
 
 # the landing checks: sources and bench, the flow through global placement and what holds it
-ci: function place equivalence early check-floorplan spare-report-placed scan-shift four-state test-checks mute-bench \
-	mute-bench-fails
+ci: function place equivalence early check-floorplan spare-report-placed scan-shift four-state test-checks cases-bench \
+	cases-bench-fails reset-release reset-release-fails
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
@@ -445,13 +442,11 @@ worst-paths-qual: WORST_SDC_func = constraints/rfseq_qual_func.sdc
 worst-paths-qual: WORST_SDC_shift = constraints/rfseq_qual_shift.sdc
 worst-paths-qual: WORST_OUT = $(BUILD)/worst_paths/qual
 
-# the README's picture: the base revision with the mute, the fix's nets drawn over it
-mute-picture: doc/layout_mute.png
-doc/layout_mute.png: $(MUTE_FIX)/base/rfseq.gds scripts/mute_picture.tcl
-	LEF_FILES='$(LEF_FILES)' DEF_FILE=$(MUTE_FIX)/base/6_final.def NETS_FILE=$(MUTE_FIX)/base/nets_changed.txt \
-		WORK_DIR=$(MUTE_FIX)/base IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -exit scripts/mute_picture.tcl > $(MUTE_FIX)/base/picture.log 2>&1 \
-		|| { tail -20 $(MUTE_FIX)/base/picture.log; exit 1; }
+# the README's picture of the routed base revision
+layout-picture: doc/layout.png
+doc/layout.png: $(FINAL_GDS) scripts/layout_picture.tcl
+	LEF_FILES='$(LEF_FILES)' DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/layout_png.log 2>&1 || { tail -20 $(BUILD)/layout_png.log; exit 1; }
 
 picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(RESULTS)/3_place.odb
@@ -571,162 +566,96 @@ spare-report-placed: $(RESULTS)/3_place.odb
 spare-report-qual: $(ECO_GDS)
 	$(call spare_report,$(ECO_FINAL)/6_final.def,$(SPARES)/qual)
 
-# channel mute (release 1.3): the sources of release 1.2 with the patches of eco/mute applied, in a copy
-# whose design.json names the patched files; the fix's configurations and checks read that copy
-MUTE := build/mute
-MUTE_PATCHES := $(sort $(wildcard eco/mute/*.patch))
-MUTE_DESIGN := $(MUTE)/design.json
-MUTE_NETLIST := $(MUTE)/synth/rfseq.v
+# cases beyond the twelve runs of design.json, run with the same bench: the sign-off configurations list them
+# as their extra bench, and these targets run them on the RTL, on a netlist, and on copies of the RTL with a
+# fault put back by a bad patch of tests/cases/faults
+EXTRA_CASES = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/rfseq_common.toml", "rb"))["extra_bench"][0]["plusargs"]))')
+CASES_BENCH := build/cases_bench
+CASES_NETLIST ?= $(CHECKS)/scan_routed/netlist.v
+CASES_NETLIST_OUT ?= $(CASES_BENCH)/netlist
+CASE_FAULTS ?= $(sort $(wildcard tests/cases/faults/*.patch))
 
-$(STAMPS)/mute_source.sum: FORCE
-	$(call stamp,design.json $(RTL_FILES) $(wildcard model/*.py) $(wildcard tests/cases/*.*) $(MUTE_PATCHES))
-
-$(MUTE_DESIGN): $(STAMPS)/mute_source.sum
-	rm -rf $(MUTE)/rtl $(MUTE)/model $(MUTE)/tests && mkdir -p $(MUTE)/tests
-	cp -r rtl model $(MUTE)/
-	cp -r tests/cases $(MUTE)/tests/
-	for patch in $(MUTE_PATCHES); do patch -s -p1 -d $(MUTE) -i $(CURDIR)/$$patch || exit 1; done
-	sed -e 's#"rtl/#"$(MUTE)/rtl/#' -e 's#"model/#"$(MUTE)/model/#' -e 's#"tests/cases"#"$(MUTE)/tests/cases"#' \
-		design.json > $@
-
-mute-source: $(MUTE_DESIGN)
-
-include eco/mute_bench.mk eco/mute_checks.mk
-
-# the same synthesis as the base, on the copy; targets that read the patched netlist depend on mute-synth
-mute-synth: $(MUTE_DESIGN)
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(MUTE_DESIGN) SYNTH_DIR=$(MUTE)/synth
-
-# the layout fix on each revision's routed database: the spares of eco/mute/spares.tsv are wired, only
-# the changed nets are routed while every other net is held, and their wiring is spliced in. No cell is
-# added, removed, resized or moved. The qualification revision starts after its ECO, which is not rerun.
-MUTE_FIX := build/mute_fix
-MUTE_LAYERS := met1-met4
-# the new wiring keeps this far (um) from the nets of the qualification ECO's coupled list
-MUTE_HALO := 1.0
-MUTE_FIX_INPUTS := eco/mute/spares.tsv eco/mute/connect.tcl eco/mute/route.tcl eco/mute/splice.py eco/mute/finish.tcl \
-	$(MUTE_ROUTE) tools/fix.mk flow/gds_pins.py
-
-# $(1) revision, $(2) start DEF
-define mute_fix
-	rm -rf $(MUTE_FIX)/$(1) && mkdir -p $(MUTE_FIX)/$(1)
-	LEF_FILES='$(LEF_FILES)' START_DEF=$(2) SPARE_LIST=eco/mute/spares.tsv CHANGED_NETS=$(MUTE_FIX)/$(1)/nets_changed.txt \
-		SPARES_USED=$(MUTE_FIX)/$(1)/spares_used.tsv OUT_DEF=$(MUTE_FIX)/$(1)/connected.def \
-		$(LAYOUT_RUN) eco/mute/connect.tcl > $(MUTE_FIX)/$(1)/connect.log 2>&1 || { tail -20 $(MUTE_FIX)/$(1)/connect.log; exit 1; }
-	$(call check_logs,$(MUTE_FIX)/$(1)/connect.log)
-	LEF_FILES='$(LEF_FILES)' CONNECTED_DEF=$(MUTE_FIX)/$(1)/connected.def CHANGED_NETS=$(MUTE_FIX)/$(1)/nets_changed.txt \
-		FIX_LAYERS=$(MUTE_LAYERS) FIX_ROUTE=$(MUTE_ROUTE) OUT_DEF=$(MUTE_FIX)/$(1)/routed_scratch.def \
-		KEEP_AWAY=$(ECO)/coupled/nets.txt KEEP_AWAY_HALO=$(MUTE_HALO) \
-		$(LAYOUT_RUN) eco/mute/route.tcl > $(MUTE_FIX)/$(1)/route.log 2>&1 || { tail -20 $(MUTE_FIX)/$(1)/route.log; exit 1; }
-	python3 eco/mute/splice.py --connected $(MUTE_FIX)/$(1)/connected.def --routed $(MUTE_FIX)/$(1)/routed_scratch.def \
-		--changed $(MUTE_FIX)/$(1)/nets_changed.txt --start $(2) --out $(MUTE_FIX)/$(1)/6_final.def \
-		--tech-lef $(firstword $(LEF_FILES)) --masks $(MUTE_FIX)/$(1)/masks_changed.txt
-	LEF_FILES='$(LEF_FILES)' FIXED_DEF=$(MUTE_FIX)/$(1)/6_final.def OUT_DIR=$(MUTE_FIX)/$(1) \
-		$(LAYOUT_RUN) eco/mute/finish.tcl > $(MUTE_FIX)/$(1)/finish.log 2>&1 || { tail -20 $(MUTE_FIX)/$(1)/finish.log; exit 1; }
-	$(call check_logs,$(MUTE_FIX)/$(1)/finish.log)
-	grep -q 'wiring faults 0$$' $(MUTE_FIX)/$(1)/finish.log
-	grep -q 'Found 0 net violations' $(MUTE_FIX)/$(1)/finish.log
-	rm -rf $(ORFS_WORK)/*/sky130hd/rfseq/mute_$(1)
-	mkdir -p $(ORFS_WORK)/results/sky130hd/rfseq/mute_$(1) $(ORFS_WORK)/logs/sky130hd/rfseq/mute_$(1)
-	cp $(MUTE_FIX)/$(1)/6_final.def $(MUTE_FIX)/$(1)/6_final.odb $(ORFS_WORK)/results/sky130hd/rfseq/mute_$(1)/
-	$(ORFS) FLOW_VARIANT=mute_$(1) do-gds
-	python3 flow/gds_pins.py --in $(ORFS_WORK)/results/sky130hd/rfseq/mute_$(1)/6_final.gds --out $(MUTE_FIX)/$(1)/rfseq.gds
-	$(call write_layout_netlist,$(MUTE_FIX)/$(1)/6_final.odb,$(MUTE_FIX)/$(1)/netlist.v)
+# one simulation for each plusarg, with its log and the simulator's exit status
+# $(1) work folder, $(2) design files, $(3) plusargs
+define bench_runs
+	rm -rf $(1) && mkdir -p $(1) && ln -s $(CURDIR)/tests $(1)/tests
+	cd $(1) && for plusarg in $(3); do \
+		name=$${plusarg##*=}; \
+		$(SIM) $(SIM_MODELS) $(abspath $(2)) $(CURDIR)/tb/rfseq_tb.sv --top rfseq_tb $$plusarg > $$name.log 2>&1; \
+		echo $$? > $$name.status; \
+	done
 endef
 
-$(STAMPS)/mute_fix_base.sum: FORCE | $(FINAL_GDS) $(ECO_GDS)
-	$(call stamp,$(RESULTS)/6_final.def $(ECO)/coupled/nets.txt $(MUTE_FIX_INPUTS),$(MUTE_LAYERS) $(MUTE_HALO))
-
-$(MUTE_FIX)/base/rfseq.gds: $(STAMPS)/mute_fix_base.sum
-	$(call start_clock,mute_fix_base)
-	$(call mute_fix,base,$(RESULTS)/6_final.def)
-	$(call stop_clock,mute_fix_base)
-
-$(STAMPS)/mute_fix_qual.sum: FORCE | $(ECO_GDS)
-	$(call stamp,$(ECO_FINAL)/6_final.def $(ECO)/coupled/nets.txt $(MUTE_FIX_INPUTS),$(MUTE_LAYERS) $(MUTE_HALO))
-
-$(MUTE_FIX)/qual/rfseq.gds: $(STAMPS)/mute_fix_qual.sum
-	$(call start_clock,mute_fix_qual)
-	$(call mute_fix,qual,$(ECO_FINAL)/6_final.def)
-	$(call stop_clock,mute_fix_qual)
-
-# the patched RTL's netlist, which both fixed revisions are compared with
-$(MUTE_FIX)/rfseq_synth.v: mute-synth
-	@mkdir -p $(@D)
-	cmp -s $(MUTE_NETLIST) $@ || cp $(MUTE_NETLIST) $@
-
-mute-fix: $(MUTE_FIX)/base/rfseq.gds $(MUTE_FIX)/qual/rfseq.gds $(MUTE_FIX)/rfseq_synth.v
-
-# each fixed netlist against the patched RTL, with the reference written from the copy's design.json
-equivalence-mute: mute-fix
-	$(MAKE) --no-print-directory DESIGN_JSON=$(MUTE_DESIGN) equivalence-mute-base equivalence-mute-qual
-
-equivalence-mute-base equivalence-mute-qual: equivalence-mute-%:
-	$(call equivalence_check,$(BUILD)/equivalence/mute_$*,$(MUTE_FIX)/$*/netlist.v,$(MUTE)/synth/stages)
-
-# hand-off views of the two fixed revisions, written as those of release 1.2, with the fix's lists:
-# spares used, nets rerouted and masks changed
-HANDOFF_MUTE_base := $(HANDOFF)/mute
-HANDOFF_MUTE_qual := $(HANDOFF)/qual_mute
-MUTE_SDC_base := constraints/rfseq_func.sdc constraints/rfseq_shift.sdc
-MUTE_SDC_qual := $(HANDOFF_QUAL)/rfseq_qual_func.sdc $(HANDOFF_QUAL)/rfseq_qual_shift.sdc
-MUTE_VIEWS_SDC_base := $(HANDOFF)/views.sdc
-MUTE_VIEWS_SDC_qual := $(HANDOFF_QUAL)/views.sdc
-mute_handoff_files = $(addprefix $(HANDOFF_MUTE_$(1))/,rfseq.gds rfseq.lef rfseq.v rfseq.def rfseq.odb spares_used.tsv \
-	nets_rerouted.txt masks_changed.txt $(notdir $(MUTE_SDC_$(1))) $(foreach corner,$(HANDOFF_CORNERS),rfseq_$(corner).lib rfseq_$(corner).spef))
-
-# $(1) revision
-define mute_handoff
-$(HANDOFF_MUTE_$(1))/rfseq.gds $(HANDOFF_MUTE_$(1))/rfseq.v $(HANDOFF_MUTE_$(1))/rfseq.def $(HANDOFF_MUTE_$(1))/rfseq.odb \
-$(HANDOFF_MUTE_$(1))/spares_used.tsv $(HANDOFF_MUTE_$(1))/nets_rerouted.txt $(HANDOFF_MUTE_$(1))/masks_changed.txt &: \
-		$(MUTE_FIX)/$(1)/rfseq.gds
-	@mkdir -p $(HANDOFF_MUTE_$(1))
-	cp $(MUTE_FIX)/$(1)/rfseq.gds $(MUTE_FIX)/$(1)/spares_used.tsv $(MUTE_FIX)/$(1)/masks_changed.txt $(HANDOFF_MUTE_$(1))/
-	cp $(MUTE_FIX)/$(1)/netlist.v $(HANDOFF_MUTE_$(1))/rfseq.v
-	cp $(MUTE_FIX)/$(1)/6_final.def $(HANDOFF_MUTE_$(1))/rfseq.def
-	cp $(MUTE_FIX)/$(1)/6_final.odb $(HANDOFF_MUTE_$(1))/rfseq.odb
-	cp $(MUTE_FIX)/$(1)/nets_changed.txt $(HANDOFF_MUTE_$(1))/nets_rerouted.txt
-
-$(addprefix $(HANDOFF_MUTE_$(1))/,$(notdir $(MUTE_SDC_$(1)))): $(MUTE_SDC_$(1))
-	@mkdir -p $(HANDOFF_MUTE_$(1))
-	cp $(MUTE_SDC_$(1)) $(HANDOFF_MUTE_$(1))/
-
-$(HANDOFF_MUTE_$(1))/rfseq.lef: $(HANDOFF_MUTE_$(1))/rfseq_ss_100C_1v60.lib
-
-$(HANDOFF_MUTE_$(1))/rfseq_%.lib $(HANDOFF_MUTE_$(1))/rfseq_%.spef: $(MUTE_FIX)/$(1)/rfseq.gds $(MUTE_VIEWS_SDC_$(1)) flow/views.tcl
-	@mkdir -p $(HANDOFF_MUTE_$(1))
-	DATABASE=$(MUTE_FIX)/$(1)/6_final.odb CORNER=$$* VIEWS_SDC=$(MUTE_VIEWS_SDC_$(1)) OUT_DIR=$(HANDOFF_MUTE_$(1)) \
-		CORNER_LIBS='$(SC_DIR)/lib/sky130_fd_sc_hd__$$*.lib $(SRAM_LIB)' \
-		RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$$(CORNER_RC_$$*).calibre \
-		$$(if $$(filter ss_100C_1v60,$$*),ABSTRACT=$(HANDOFF_MUTE_$(1))/rfseq.lef) \
-		$(LAYOUT_RUN) flow/views.tcl > $(HANDOFF_MUTE_$(1))/views_$$*.log 2>&1 || { tail -20 $(HANDOFF_MUTE_$(1))/views_$$*.log; exit 1; }
-	$$(call check_logs,$(HANDOFF_MUTE_$(1))/views_$$*.log)
+# every run must end in BENCH PASS, and one without a verdict fails
+# $(1) work folder, $(2) plusargs
+define bench_verdict
+	@cd $(1) && failed=0; for plusarg in $(2); do \
+		name=$${plusarg##*=}; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$name.log | tail -1); \
+		echo "$$name: $${verdict:-no verdict}"; \
+		if [ "$$verdict" != "BENCH PASS" ] || [ "$$(cat $$name.status)" != 0 ]; then \
+			grep -E '^ERROR' $$name.log | head -5; failed=1; \
+		fi; \
+	done; exit $$failed
 endef
 
-$(eval $(call mute_handoff,base))
-$(eval $(call mute_handoff,qual))
+cases-bench:
+	$(call bench_runs,$(CASES_BENCH)/rtl,$(RTL_FILES),$(EXTRA_CASES))
+	$(call bench_verdict,$(CASES_BENCH)/rtl,$(EXTRA_CASES))
 
-handoff-mute: $(call mute_handoff_files,base) $(call mute_handoff_files,qual)
+# gate level without delays; the bench holds scan_en, test_mode and scan_in low
+cases-bench-netlist:
+	@test -f $(CASES_NETLIST) || { echo "cases-bench-netlist: $(CASES_NETLIST) is missing"; exit 1; }
+	$(call bench_runs,$(CASES_NETLIST_OUT),$(CASES_NETLIST),$(EXTRA_CASES))
+	$(call bench_verdict,$(CASES_NETLIST_OUT),$(EXTRA_CASES))
 
-# own checks of each fixed revision: the mute cases and a scan shift through every chain on its netlist,
-# its equivalence with the patched RTL, the clock report on its extracted wires and the hold buffer share
-# the clock report reads the extracted wires of the hand-off views, so they are made from the same layout
-mute-checks-base: $(HANDOFF_MUTE_base)/rfseq_ss_100C_1v60.spef
-mute-checks-qual: $(HANDOFF_MUTE_qual)/rfseq_ss_100C_1v60.spef
-mute-checks-base mute-checks-qual: mute-checks-%: $(MUTE_FIX)/%/rfseq.gds
-	@failed=0; \
-	$(MAKE) --no-print-directory mute-bench-netlist MUTE_BENCH_NETLIST=$(MUTE_FIX)/$*/netlist.v \
-		MUTE_BENCH_OUT=$(MUTE_BENCH)/fix_$* || failed=1; \
-	$(MAKE) --no-print-directory DESIGN_JSON=$(MUTE_DESIGN) equivalence-mute-$* || failed=1; \
-	$(MAKE) --no-print-directory scan-shift-mute-$* || failed=1; \
-	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(MUTE_FIX)/$*/6_final.def \
-		CLOCK_SPEF=$(HANDOFF_MUTE_$*)/rfseq_ss_100C_1v60.spef || failed=1; \
-	python3 scripts/check_hold_buffers.py --def $(MUTE_FIX)/$*/6_final.def --lef $(CELL_LEF) --lef $(SRAM_LEF) || failed=1; \
-	$(MAKE) --no-print-directory spare-report-$(if $(filter qual,$*),qual-)mute || failed=1; \
-	exit $$failed
+# a bad patch counts as caught when every run ends with a verdict and one of them reports an error that
+# the unpatched sources do not, so that a fault of the copy itself cannot pass for a caught one
+case_fault_dir = $(CASES_BENCH)/fails/$(basename $(notdir $(1)))
 
-scan-shift-mute-base scan-shift-mute-qual: scan-shift-mute-%: $(MUTE_FIX)/%/rfseq.gds
-	$(call scan_shift,$(CHECKS)/scan_mute_$*/run,$(MUTE_FIX)/$*/netlist.v,$(SCAN_LOG))
+# $(1) bad patch
+define case_fault
+	rm -rf $(call case_fault_dir,$(1)) && mkdir -p $(call case_fault_dir,$(1))
+	cp -r rtl $(call case_fault_dir,$(1))/
+	patch -s -p1 -d $(call case_fault_dir,$(1)) -i $(abspath $(1))
+	$(call bench_runs,$(call case_fault_dir,$(1))/run,$(addprefix $(call case_fault_dir,$(1))/,$(RTL_FILES)),$(EXTRA_CASES))
+	cd $(call case_fault_dir,$(1))/run && ! grep -L -E '^BENCH (PASS|FAIL)' *.log | grep . && \
+		{ grep -h '^ERROR' *.log | grep -v -x -F -f ../../reference/errors.txt > new_errors.txt; \
+		echo "$(basename $(notdir $(1))): $$(wc -l < new_errors.txt) errors that the sources do not show"; \
+		head -3 new_errors.txt; test -s new_errors.txt; }
+
+endef
+
+cases-bench-fails:
+	@test -n "$(CASE_FAULTS)" || { echo "cases-bench-fails: no bad patch in tests/cases/faults"; exit 1; }
+	$(call bench_runs,$(CASES_BENCH)/fails/reference,$(RTL_FILES),$(EXTRA_CASES))
+	cd $(CASES_BENCH)/fails/reference && ! grep -L -E '^BENCH (PASS|FAIL)' *.log | grep . && \
+		{ grep -h '^ERROR' *.log || true; } > errors.txt
+	$(foreach patch,$(CASE_FAULTS),$(call case_fault,$(patch)))
+
+# the output stage and the core against one reset release, with the synchronizer's first stage on time
+# and one edge late, on the RTL and on a copy that gives the output stage a synchronizer of its own
+RESET_RELEASE := $(BUILD)/reset_release
+
+reset-release:
+	rm -rf $(RESET_RELEASE)/rtl && mkdir -p $(RESET_RELEASE)/rtl
+	$(SIM) $(SIM_MODELS) $(RTL_FILES) tb/reset_release_tb.sv --top reset_release_tb > $(RESET_RELEASE)/rtl/on_time.log 2>&1; \
+		echo $$? > $(RESET_RELEASE)/rtl/on_time.status
+	$(SIM) $(SIM_MODELS) $(RTL_FILES) tb/reset_release_tb.sv --top reset_release_tb +late=core > $(RESET_RELEASE)/rtl/late.log 2>&1; \
+		echo $$? > $(RESET_RELEASE)/rtl/late.status
+	grep -hE '^(pulse at|ERROR|RESET RELEASE)' $(RESET_RELEASE)/rtl/on_time.log $(RESET_RELEASE)/rtl/late.log
+	test $$(cat $(RESET_RELEASE)/rtl/on_time.status) -eq 0 && grep -q '^RESET RELEASE PASS' $(RESET_RELEASE)/rtl/on_time.log
+	test $$(cat $(RESET_RELEASE)/rtl/late.status) -eq 0 && grep -q '^RESET RELEASE PASS' $(RESET_RELEASE)/rtl/late.log
+
+reset-release-fails:
+	rm -rf $(RESET_RELEASE)/bad && mkdir -p $(RESET_RELEASE)/bad
+	cp -r rtl $(RESET_RELEASE)/bad/rtl
+	patch -s -p1 -d $(RESET_RELEASE)/bad -i $(CURDIR)/tests/cases/reset_release/two_synchronizers.patch
+	$(SIM) $(SIM_MODELS) $(addprefix $(RESET_RELEASE)/bad/,$(RTL_FILES)) tb/reset_release_tb.sv --top reset_release_tb +late=core \
+		> $(RESET_RELEASE)/bad/late.log 2>&1; echo $$? > $(RESET_RELEASE)/bad/late.status
+	grep -E '^(pulse at|ERROR|RESET RELEASE)' $(RESET_RELEASE)/bad/late.log
+	test $$(cat $(RESET_RELEASE)/bad/late.status) -ne 0 && grep -q '^RESET RELEASE FAIL' $(RESET_RELEASE)/bad/late.log && \
+		grep -q 'while the timebase is stopped' $(RESET_RELEASE)/bad/late.log
 
 # each own check on its committed bad input
 test-checks:
@@ -734,25 +663,20 @@ test-checks:
 
 # the whole sign-off of each revision, then every own check on it; all run, and any miss fails the target
 QUAL_CONFIG ?= signoff/rfseq_qual.toml
-MUTE_CONFIG ?= signoff/rfseq_mute.toml
-QUAL_MUTE_CONFIG ?= signoff/rfseq_qual_mute.toml
 SIGNOFF_ARGS ?=
-signoff: handoff handoff-mute mute-fix $(CHECKS)/scan_routed/netlist.v $(CHECKS)/scan_eco/netlist.v
+signoff: handoff $(CHECKS)/scan_routed/netlist.v $(CHECKS)/scan_eco/netlist.v
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
-	for check in check-floorplan-routed hold-buffers check-clocks-routed spare-report four-state equivalence scan-shift-routed sram-gating gate-enables; do \
+	for check in check-floorplan-routed hold-buffers check-clocks-routed spare-report four-state equivalence scan-shift-routed \
+		sram-gating gate-enables cases-bench cases-bench-fails cases-bench-netlist reset-release reset-release-fails; do \
 		$(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	signoff run $(QUAL_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
 	for check in eco-changes hold-buffers-eco check-clocks-qual spare-report-qual equivalence-eco scan-shift-eco; do \
 		$(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
-	signoff run $(MUTE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
-	for check in mute-bench mute-bench-fails mute-checks-base; do \
-		$(MAKE) --no-print-directory $$check || failed=1; \
-	done; \
-	signoff run $(QUAL_MUTE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
-	$(MAKE) --no-print-directory mute-checks-qual || failed=1; \
+	$(MAKE) --no-print-directory cases-bench-netlist CASES_NETLIST=$(CHECKS)/scan_eco/netlist.v \
+		CASES_NETLIST_OUT=$(CASES_BENCH)/netlist_qual || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed"; fi; \
 	exit $$failed
 

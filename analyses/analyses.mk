@@ -1,27 +1,21 @@
-# hand-off analyses of the four revisions as built by make signoff: timing at the kit's other temperature,
+# hand-off analyses of the two revisions as built by make signoff: timing at the kit's other temperature,
 # a crosstalk bound and electromigration. They build nothing and judge nothing for sign-off: a bound that is
 # missed is printed as missed, and the target fails only when an analysis cannot run.
 .PHONY: analyses analyses-run analyses-tests layout-hashes layout-hashes-fails
 
 ANALYSES := build/analyses
 ANALYSIS_JOBS ?= 6
-ANALYSIS_REVISIONS := base qual base_mute qual_mute
+ANALYSIS_REVISIONS := base qual
 KIT_TECH_LEF := $(SC_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
 KIT_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
 
 ANALYSIS_SIGNOFF_base := rfseq
 ANALYSIS_SIGNOFF_qual := rfseq_qual
-ANALYSIS_SIGNOFF_base_mute := rfseq_mute
-ANALYSIS_SIGNOFF_qual_mute := rfseq_qual_mute
 ANALYSIS_DEF_base := $(BUILD)/final/6_final.def
 ANALYSIS_DEF_qual := $(ECO_FINAL)/6_final.def
-ANALYSIS_DEF_base_mute := $(MUTE_FIX)/base/6_final.def
-ANALYSIS_DEF_qual_mute := $(MUTE_FIX)/qual/6_final.def
 ANALYSIS_SDC_base := constraints/rfseq
 ANALYSIS_SDC_qual := constraints/rfseq_qual
-ANALYSIS_SDC_base_mute := constraints/rfseq
-ANALYSIS_SDC_qual_mute := constraints/rfseq_qual
 
 # the sign-off's corners for the crosstalk bound: setup at the slow one, hold at the fast one
 CROSSTALK_CORNERS := ss_100C_1v60 ff_n40C_1v95
@@ -125,10 +119,10 @@ analyses:
 	@grep -E ': (missed|finding)' $(ANALYSES)/summary.txt || true
 
 # each analysis script on a bad input and on a malfunction. The crosstalk summary takes the sessions of the base
-# revision with the mute in shift mode at the fast corner, where the setup bound is met with margin.
+# revision in shift mode at the fast corner, where the setup bound is met with margin.
 CROSSTALK_TEST := $(ANALYSES)/tests/crosstalk
 EM_TEST := $(ANALYSES)/tests/em
-CROSSTALK_TEST_REVISION := base_mute
+CROSSTALK_TEST_REVISION := base
 analyses-tests:
 	rm -rf $(CROSSTALK_TEST) && mkdir -p $(CROSSTALK_TEST)/bad $(CROSSTALK_TEST)/broken
 	python3 analyses/spef_coupling.py $(ANALYSES)/crosstalk/$(CROSSTALK_TEST_REVISION)/ff_n40C_1v95.spef \

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] host_latency.tcl]
 pad_host_tree sky130_fd_sc_hd__clkbuf_8
 
 source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_bare_ports sky130_fd_sc_hd__buf_2
 check_port_buffers
 keep_port_nets
 

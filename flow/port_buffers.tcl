@@ -27,6 +27,27 @@ proc keep_port_nets {} {
     puts "port buffers: $count port nets kept from repair"
 }
 
+# placement repair can take a port's own buffer away where the port also feeds a test mux, so such loads
+# get a buffer of their own before the port nets are kept
+proc buffer_bare_ports {master} {
+    set count 0
+    foreach net [port_nets] {
+        set bare {}
+        foreach iterm [$net getITerms] {
+            if {![is_buffer_term $iterm] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                lappend bare [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        if {[llength $bare] && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+            set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+            insert_buffer -buffer_cell $master -load_pins [get_pins $bare] -buffer_name port_buffer_$name \
+                -net_name port_net_$name
+            incr count
+        }
+    }
+    puts "port buffers: $count input ports buffered again"
+}
+
 proc check_port_buffers {} {
     set bad {}
     foreach net [port_nets] {

@@ -190,9 +190,9 @@ output_ns = [0.0, 11.0]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.first", "u_output_reset_sync.first", "u_output_reset_sync.second"]
+to = ["u_core_reset_sync.first", "u_core_reset_sync.second"]
 modes = ["func"]
-reason = "rst_n is asynchronous at the pin; the core synchronizer releases it after two core_clk edges, and the output stage's own synchronizer also clears with the pin so that the outputs fall at once"
+reason = "rst_n is asynchronous at the pin and clears both flops of the core synchronizer, which releases the output stage and the rest of the core at the second core_clk edge after the pin rises"
 
 [[crossing]]
 scheme = "reset"
