@@ -3,7 +3,10 @@ helene-rfseq interface
 
 This is what is seen at the ports and registers of rfseq. Cycle and edge
 counts refer to rising edges of the clock named for each port. A signal is
-"sampled at edge E" when it holds its value in the cycle that ends at E.
+"sampled at edge E" when it holds its value in the cycle that ends at E. A
+domain is in reset at the edges after the one at which it enters reset, up
+to and including the one at which it leaves it. The specification gives
+those edges (Clocks, resets and modes).
 
 Ports
 -----
@@ -167,18 +170,19 @@ The port serves one access at a time. It asserts s_axi_awready and
 s_axi_wready together for one cycle, only when s_axi_awvalid and
 s_axi_wvalid are both high and no access is in progress, so the address and
 data may arrive in either order. s_axi_arready is asserted for one cycle
-when s_axi_arvalid is high and no access is in progress. When a write and a
-read are both presented in the same cycle, the write is accepted first and
-the read is accepted after its response, so a read of the same address
-returns the written data. The response (bvalid or rvalid) is held until
-its ready is high, and the next access is accepted no earlier than the
-cycle after that handshake. The response time is not fixed. A register
-access answers within 4 host cycles, a memory access within 12.
+when s_axi_arvalid is high and no access is in progress. An access is in
+progress up to and including the host edge at which its response handshake
+is sampled. A write is accepted first every time, so a read waits while
+writes are presented back to back, and a read presented together with a
+write of the same address returns the written data. The response (bvalid
+or rvalid) is held until its ready is high. The response time is not
+fixed. Counted from the address handshake, a register access answers
+within 4 host cycles and a memory access within 12.
 
 While no access is in progress and neither domain is in reset, the port
-raises its readies at the first host edge that samples the access's valid
-signals high (both s_axi_awvalid and s_axi_wvalid for a write), and the
-handshake is sampled at the next host edge. Counting in core edges, an
+raises its readies at the core edge after the first host edge that samples
+the access's valid signals high (both s_axi_awvalid and s_axi_wvalid for a
+write), and the handshake is sampled at the next host edge. Counting in core edges, an
 access whose valid signals rise just after host edge X is therefore
 accepted at edge X + 4.
 
@@ -188,16 +192,23 @@ address that maps to nothing. A refused or unmapped write changes nothing.
 An unmapped read returns zero. Bits 1:0 of the address are ignored.
 
 While either domain is in reset, s_axi_awready, s_axi_wready and
-s_axi_arready are low. While the host domain is in reset, s_axi_bvalid and
-s_axi_rvalid are low too. A host access waiting for a memory when the core
-enters reset completes with SLVERR and read data zero. An access presented
-in the first cycle after a reset ends, and held as the protocol requires,
-is accepted within four host cycles after both domains are out of reset.
+s_axi_arready are low. A core reset that enters at or after the host edge
+at which a ready rose lowers that ready from the core edge at which it
+enters, so no handshake is sampled while the core domain is in reset. Such
+an access waits and, like one presented in the first cycle after a reset
+ends and held as the protocol requires, is accepted within four host
+cycles after both domains are out of reset. While the host domain is in
+reset, s_axi_bvalid and s_axi_rvalid are low too.
+
+A core reset cuts short an access that waits for a memory, and a TIME_LOW
+read whose frame value it clears (SLVERR, read data zero). Other register
+accesses complete.
 
 Counting in core edges, a memory write whose handshake is sampled at edge
 A is written into its SRAM at edge A + 6. If the core domain enters reset
-at edge A + 5 or earlier, nothing is written. If it enters reset later,
-the word is written whole, even when the response is SLVERR.
+at edge A + 5 or earlier, nothing is written. If the host domain enters
+reset at edge A + 4 or earlier, nothing is written either. Otherwise the
+word is written whole, even when the response is SLVERR.
 
 Register map
 ------------
@@ -234,12 +245,12 @@ Register map
      - TIME_LOW
      - RO
      - 0
-     - timebase bits 31:0 of the current frame; the read also captures bits 47:32 into TIME_HIGH
+     - timebase bits 31:0 of the current frame. A read answered OKAY also captures bits 47:32 into TIME_HIGH
    * - 0x0014
      - TIME_HIGH
      - RO
      - 0
-     - timebase bits 47:32 as captured by the last TIME_LOW read
+     - timebase bits 47:32 as captured by the last TIME_LOW read answered OKAY
    * - 0x001C
      - MUTE
      - RW
@@ -276,7 +287,9 @@ byte strobe clear leaves that byte unchanged.
 A TIME_LOW read returns the value of the frame that holds the core edge at
 which its address handshake is sampled. While the timebase runs from a
 restart sampled at edge R with value L, a handshake at any edge from
-R + 8k to R + 8k + 7 returns L + k.
+R + 8k to R + 8k + 7 returns L + k. When the core domain enters reset at
+the handshake edge or the next core edge, the read answers SLVERR with read
+data zero and TIME_HIGH keeps its earlier value.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -292,7 +305,7 @@ R + 8k to R + 8k + 7 returns L + k.
      - a swap was requested and not yet taken
    * - 2
      - SHADOW_BUSY
-     - a channel still fetches from the shadow half
+     - the old half is still in use after a swap (Swaps in the specification)
    * - 3
      - ENGINE_RUN
      - the event engine is not idle
@@ -307,16 +320,22 @@ R + 8k to R + 8k + 7 returns L + k.
      - unblank[7:0], so a muted channel reads 0
    * - 22:16
      - RECORD
-     - index of the record the engine reads or has armed
+     - index of the record the engine reads or has armed, undefined while ENGINE_RUN is 0
    * - 31:23
      - reserved
      - zero
 
+Counting in core edges, a STATUS or ERROR read whose address handshake is
+sampled at edge H shows the state as sampled at edge H + 2. A record
+skipped at frame boundary b shows in LATE from the reads whose handshake
+is at b + 4 or later.
+
 A memory write (EVENT, WEIGHT, WAVE) is refused with SLVERR while
 SWAP_PENDING or SHADOW_BUSY is set. Memory reads are never refused. A
-CONTROL, ERROR or COEF write is never refused. A coefficient write changes
-the samples computed after it. A sample computed in the cycle of the write
-may use either value.
+CONTROL, ERROR or COEF write is never refused. Counting in core edges, a
+coefficient write whose handshake is sampled at edge H applies to the
+samples sampled from edge H + 13 on, and earlier samples use the old
+value.
 
 Sequencer port
 --------------
@@ -342,8 +361,15 @@ restart as described in the specification (Frames and the timebase):
 
 After a restart sampled at R, m_axis_tvalid is low at edges R+1 to R+23
 and high from edge R+24 until the next restart or core reset. At a valid
-edge E, m_axis_tid is (E - R) mod 8. The sequencer inputs are ignored while
-the core domain is in reset.
+edge E, m_axis_tid is (E - R) mod 8. unblank and acq_marker are low from
+edge R+1 until an event opens them again.
+
+The sequencer inputs are ignored while the core domain is in reset. When
+rst_n rises at least a setup time before a clk edge, that edge is the first
+after the rise, the core domain leaves reset at the second, and the first
+pulse obeyed is the one sampled at the third edge. A release close to an
+edge may be resolved one edge later, so the pulse sampled at the fourth
+edge after the rise is the first that is surely obeyed.
 
 Sample stream, gates and marker
 -------------------------------
@@ -370,17 +396,17 @@ events play on unseen, so a channel whose bit is cleared in mid-pulse
 resumes with the sample that its pulse has reached, and the samples of the
 muted stretch are lost.
 
-A MUTE write whose handshake is sampled at host edge H takes effect at
-core edge E = H + 3. A read accepted after the write's response returns
-the new value. A sample sampled at edge E + 1 or later uses the new value,
-and an earlier one the old value. unblank[c] changes only at the edges at
-which a sample of channel c is sampled, and at each such edge it is high
-when the gate of the rule above is high and the sample's MUTE bit c is
-clear. A write that sets bit c therefore takes unblank[c] low at the first
-sample of channel c after E, and a write that clears bit c raises it at
-the first sample of channel c after E that falls in an open gate. A write
-presented to an idle port just after host edge X takes effect at
-E = X + 7.
+A MUTE write whose handshake is sampled at host edge H takes effect at core
+edge E = H + 3. A read accepted after the write's response returns the new
+value. A sample sampled at edge E + 1 or later uses the new value, and an
+earlier one the old value. Apart from a restart and a core reset,
+unblank[c] changes only at the edges at which a sample of channel c is
+sampled, and at each such edge it is high when the gate of the rule above
+is high and the sample's MUTE bit c is clear. A write that sets bit c
+therefore takes unblank[c] low at the first sample of channel c after E,
+and a write that clears bit c raises it at the first sample of channel c
+after E that falls in an open gate. A write presented to an idle port just
+after host edge X takes effect at E = X + 7.
 
 .. list-table:: MUTE and the resets
    :header-rows: 1
@@ -394,13 +420,10 @@ E = X + 7.
    * - a host edge at which both domains are in reset
      - cleared at that edge
    * - power-up
-     - undefined until both domains have been in reset together
+     - undefined until a host edge at which both domains are in reset
 
-A domain is in reset at the edges after the one at which it enters reset,
-up to and including the one at which it leaves it (Clocks, resets and
-modes in the specification). Both reset pins held low together for four
-host cycles clear MUTE. With MUTE at 0 every port and register behaves as
-in release 1.2.
+Both reset pins held low together for four host cycles clear MUTE. With
+MUTE at 0 every port and register behaves as in release 1.2.
 
 Requests that meet
 ------------------
@@ -414,12 +437,14 @@ Requests that meet
      - the write is served first; a read of the same address returns the new data
    * - memory write while SWAP_PENDING or SHADOW_BUSY
      - SLVERR, nothing written
+   * - memory write whose request meets the take of a swap
+     - SLVERR, nothing written, because SHADOW_BUSY is set from the edge at which the swap is taken
    * - memory write accepted, then CONTROL.SWAP
-     - the write completes; the swap arms when the write pipeline is empty
+     - the write completes, and the swap arms after it
    * - CONTROL.SWAP while a swap is pending
      - no effect, OKAY
    * - last record fires before a requested swap arms
-     - the engine goes idle and takes the swap when it arms
+     - the engine goes idle and takes the swap at the edge after it arms
    * - seq_load or seq_start while the stream runs
      - restart: playback aborted, stream resumes 24 cycles later
    * - seq_load and seq_start in the same cycle
@@ -428,6 +453,14 @@ Requests that meet
      - the first fires, the second is skipped as late
    * - record armed after its start time has passed
      - skipped as late at the next frame boundary, LATE set, last bit obeyed
+   * - restart sampled at R, one or two edges after the frame boundary at which record r fired or was skipped
+     - the fire or skip stands, and the playback of a fired record is aborted. No record is evaluated at R, and record r+1 is first evaluated at R + 8 (Event engine in the specification)
+   * - ERROR write that clears LATE, handshake at H, and a late skip
+     - the write clears the skips that a read at H shows, and a later skip sets LATE again
+   * - core reset that enters at the frame boundary of a late skip or within four edges after it
+     - the skip still sets LATE
+   * - TIME_LOW read when the core domain enters reset at its handshake edge or the next core edge
+     - SLVERR, read data zero, TIME_HIGH unchanged
    * - event on a channel that still plays an earlier event
      - the new event starts in the channel's slot of the frame after its fire, and the rest of the earlier pulse is dropped
    * - record with a clear mask bit for a playing channel
@@ -437,11 +470,13 @@ Requests that meet
    * - several channels need one bank in one cycle
      - no sample is late, and the order of service is free (see below)
    * - core reset alone
-     - playback stops, swap cancelled, active half, host registers and MUTE kept; pending memory access ends with SLVERR
+     - playback stops and a swap not yet taken is cancelled. The active half, the host registers and MUTE are kept, and an access cut short ends with SLVERR (AXI4-Lite port)
    * - host reset alone
      - host registers other than MUTE cleared, playback continues, active half kept
-   * - both resets together
-     - everything cleared, active half 0
+   * - both domains in reset at a host edge
+     - everything cleared, active half and MUTE 0
+   * - resets of the two domains that overlap with no host edge finding both in reset
+     - each acts as a reset alone, so the active half and MUTE are kept
    * - first access after a reset
      - accepted within four host cycles after both domains are out of reset
    * - MUTE write whose effect edge is the edge before channel c's first sample of an event (E = T + c + 23)
@@ -450,8 +485,8 @@ Requests that meet
      - unblank[c] rises with that sample
    * - MUTE write that sets bit c with E one edge before the first sample of an event that follows another on channel c without a break
      - unblank[c] falls with that sample, and the earlier event's samples before it are played
-   * - core reset asserted during a memory write
-     - written whole or not at all, as the edge at which the core domain enters reset decides (AXI4-Lite port). Other SRAM words are unchanged
+   * - core or host reset asserted during a memory write
+     - written whole or not at all, as the edge at which the domain enters reset decides (AXI4-Lite port). Other SRAM words are unchanged
 
 Choices not seen at the ports
 -----------------------------

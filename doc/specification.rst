@@ -10,7 +10,7 @@ interpolates it four times and applies a complex shim weight. The block
 sends one complex sample per core cycle, channels interleaved, so each
 channel runs at 10 MS/s. It is one flat block in sky130hd at 80 MHz with
 ten 512x32 SRAM macros. Ports and registers are specified in the interface
-description (doc/interface.rst).
+description.
 
 Clocks, resets and modes
 ------------------------
@@ -43,18 +43,26 @@ the setup and hold uncertainty of every path between core_clk and host_clk,
 and the integration notes repeat it as a requirement on the chip clock unit.
 
 rst_n (core) and host_rst_n (host) are active low and asynchronous at the
-pins. Each domain synchronizes both the assertion and the release of its
-reset through two flip-flops, so every internal reset edge follows a clock
-edge and is timed by recovery and removal checks. A domain enters reset at
-the second rising edge of its clock after its reset pin falls and leaves it
-at the second rising edge after the pin rises. Each reset must be held low
-for at least four cycles of its clock with the clock running. An input
-sampled at the edge at which the domain leaves reset is still ignored, so
-the first sequencer pulse obeyed after rst_n rises is the one sampled at
-the third edge. Only the
-output stage (stream, gates and marker) is cleared asynchronously, through
-a separate synchronizer whose output falls with rst_n, so the outputs are
-low as soon as rst_n falls.
+pins. Each reset must be held low for at least four cycles of its clock
+with the clock running. A domain enters reset at the second rising edge of
+its clock after its reset pin falls and leaves it at the second rising edge
+after the pin rises. Every release follows a clock edge and is timed by
+recovery and removal checks.
+
+host_rst_n reaches u_host_reset_sync, two flip-flops that synchronize both
+its assertion and its release.
+
+rst_n reaches one synchronizer, u_core_reset_sync, of two flip-flops that
+the pin clears asynchronously and that release at the second rising edge
+of clk after the pin rises. The output stage (stream, gates and marker)
+takes its reset from this synchronizer, so it is cleared as soon as rst_n
+falls. The rest of the core domain takes the same reset through two more
+flip-flops that delay only the assertion. It enters reset at the second
+rising edge after the pin falls and leaves it at the same edge as the
+output stage, so the output stage and the rest of the core always obey the
+same sequencer pulse. If rst_n falls again before the first clk edge after
+the core domain has left reset, the core domain is cleared at once rather
+than at the second edge.
 
 .. list-table:: Reset behaviour
    :header-rows: 1
@@ -62,22 +70,28 @@ low as soon as rst_n falls.
    * - event
      - effect
    * - core reset alone
-     - Stops the timebase and the stream, clears the event engine (idle),
-       the fetchers and the datapath, and cancels a pending swap. The SRAM
-       contents, the host registers and the active half are kept. The
-       AXI4-Lite port accepts no transfer, and an access that is waiting for
-       a memory completes with SLVERR.
+     - Stops the timebase and clears it to 0, stops the stream, clears the
+       event engine (idle), the fetchers and the datapath, and cancels a
+       swap that has not been taken (Swaps). The SRAM contents, the host
+       registers (TIME_HIGH and MUTE included) and the active half are
+       kept. The AXI4-Lite port accepts no transfer while the domain is in
+       reset. The accesses that the reset cuts short are given in the
+       interface description (AXI4-Lite port).
    * - host reset alone
-     - Clears the AXI4-Lite state and the host registers (coefficients and
-       the sticky error bit included) other than MUTE. Playback, a pending
-       swap and the active half are kept.
-   * - both resets together
+     - Clears the AXI4-Lite state and the host registers (coefficients,
+       TIME_HIGH and the sticky error bit included) other than MUTE.
+       Playback, a pending swap and the active half are kept.
+   * - both domains in reset (both synchronized resets asserted) at a
+       host_clk edge
      - As both of the above, and the active half and MUTE return to 0.
+       Resets of the two domains that overlap with no host edge finding
+       both in reset act as two resets alone and keep both.
 
-The SRAM macros sample their inputs on the clock edge. Because the reset
-that clears the memory port's address and control registers is synchronous
-to core_clk, a write is either presented whole or not at all, and a reset
-never disturbs the stored contents.
+The SRAM macros sample their inputs on the clock edge. The reset that
+clears the memory port's address and control registers is asserted at a
+core_clk edge, except within one cycle of a release, when no write can be
+in flight. A write is therefore either presented whole or not at all, and
+a reset never disturbs the stored contents.
 
 Modes are ``func`` and ``shift``. In ``shift`` scan_en and test_mode are 1
 by case analysis, in ``func`` both are 0. test_mode takes every reset
@@ -100,14 +114,17 @@ loads seq_time into the timebase and stops it. seq_start runs it. Call the
 edge that samples seq_start S. The frame boundaries are then the edges
 S + 8k, and the timebase value of frame k is L + k. L is seq_time if
 seq_load is sampled at S too, the held value if the timebase was stopped,
-and one more than its value in the cycle before S if it was running.
+and one more than its value in the cycle before S if it was running. The
+timebase wraps from 2^48 - 1 to 0, and start times are compared with it as
+unsigned numbers.
 
 A restart also aborts playback. Every channel drops its events, closes its
 gate and clears its decompressor and filter state, and the samples in
 flight are discarded. m_axis_tvalid is low from the edge after the restart
 until the pipeline has refilled, and the stream resumes with channel 0 at
 the 24th edge after the restart. The event engine keeps its armed record
-and the timebase its value. A restart is the system sequencer's way of
+and the timebase its value, and a fire or skip at an earlier frame boundary
+stands (Event engine). A restart is the system sequencer's way of
 re-aligning the block, not part of normal playback.
 
 Memories
@@ -155,7 +172,7 @@ Record r occupies words 2r and 2r+1.
      - pulse index p
    * - 2r+1
      - 28:21
-     - channel mask
+     - channel mask, bit 21 + c for channel c
    * - 2r+1
      - 29
      - acquisition marker
@@ -232,50 +249,66 @@ Event engine
 ------------
 
 The engine is idle after reset. It reads records from the active half of
-u_event in order and keeps one record armed, with its descriptor. Record
-r+1 is armed at most eight cycles after record r fired or was skipped,
-and record 0 at most eight cycles after the engine leaves idle.
+u_event in order and keeps one record armed, with its descriptor. Record 0
+is armed at most eight cycles after the engine leaves idle. Record r+1 is
+armed four edges after the frame boundary at which record r fired or was
+skipped, or eight edges after record r was armed if that is later.
 
-At each frame boundary while the timebase runs, the armed record fires if
-its start time equals the frame's timebase value. It is skipped if its
-start time is lower. A skipped record plays no RF and no marker, sets the
-sticky LATE error bit, and still obeys its last-record bit. Two records
-with the same start time therefore give one fire and one late skip, and a
-seq_load that jumps past start times skips those records. Nothing fires or
-is skipped while the timebase is stopped.
+A record is evaluated at a frame boundary b when it is armed by edge b + 1
+and the timebase runs. It fires if its start time equals the frame's
+timebase value and is skipped if its start time is lower. A skipped record
+plays no RF and no marker, sets the sticky LATE error bit, and still obeys
+its last-record bit. Two records with the same start time therefore give
+one fire and one late skip, and a seq_load that jumps past start times
+skips those records. Nothing fires or is skipped while the timebase is
+stopped.
 
 When a record fires, the engine hands the event to the fetchers and reads
 weight set p from the same half as the record, each channel's weight
-before that channel starts the event. Only one record fires in a frame, and records may fire in
-consecutive frames.
+before that channel starts the event. Only one record fires in a frame,
+and records may fire in consecutive frames.
 
 A record with the last-record bit, and record 111 whatever its bit, ends
-the table. After it fires or is skipped, the engine takes a pending swap
-and continues with record 0 of the new active half, or else goes idle.
+the table. Three core edges after the frame boundary at which it fires or
+is skipped, the engine takes a pending swap and continues with record 0 of
+the new active half, or else goes idle.
+
+The outcome of boundary b (fire, skip or neither) stands whatever restart
+or core reset follows it. A restart sampled after b aborts the playback of
+a record fired at b but does not undo the fire. The table moves on, and a
+pending swap is taken as at any table end. A record skipped at b sets LATE
+even when the core domain enters reset at b or later. A restart sampled at
+edge R, one or two edges after the boundary at which record r fired or was
+skipped, evaluates no record at its own first boundary, and record r+1 is
+first evaluated at the restart's second boundary (R + 8). A restart sampled
+three or more edges after that boundary evaluates record r+1 at its first
+boundary if record r+1 is armed by edge R + 1.
 
 Swaps
 ~~~~~
 
-The host requests a swap by writing 1 to CONTROL.SWAP. From the request,
-host writes to the shadow half are refused with SLVERR. The swap becomes
-armed in the engine once the memory port's write pipeline is empty, which
-is a few cycles after the request. While the engine is idle, an armed swap
-is taken at once. While the engine runs, it is taken at the end of the
-table, so a table always plays to its end and the next one follows with no
-gap. A last record that ends the table before the swap is armed leaves the
-engine idle, and the swap is then taken at once when it arms. Taking a swap
-flips the active half, and the engine arms record 0 of the new active half.
+The host requests a swap by writing 1 to CONTROL.SWAP. The swap becomes
+armed at the third core edge after the handshake of the CONTROL write, and
+while the engine is idle it is taken at the next edge. While the engine
+runs, it is taken at the end of the table, so a table always plays to its
+end and the next one follows with no gap. A last record that ends the
+table before the swap is armed leaves the engine idle, and the swap is then
+taken at the edge after it arms. Taking a swap flips the active half, and
+the engine arms record 0 of the new active half.
 
 Each channel keeps reading the half of the event that it plays. After a
-swap the channels of the old table's last record still read the old
-half, which is now the shadow, so writes to the shadow half are refused
-until every channel has fetched the last word it plays from that half.
-STATUS.SWAP_PENDING and STATUS.SHADOW_BUSY show both conditions.
+swap the channels of the old table's last record still read the old half,
+which is now the shadow. STATUS.SWAP_PENDING is set from the request until
+the swap is taken. STATUS.SHADOW_BUSY is set from the edge at which the
+swap is taken until every channel has fetched its last word from the old
+half, and for at most two frames after the last record's event when no
+channel fetches from it. Host writes to the shadow half are refused with
+SLVERR while either bit is set.
 
-A swap request while one is pending has no effect. A core reset cancels a
-pending swap. The active half is cleared only when both domains are in
-reset together, so a reset of either domain alone never changes which half
-the host writes.
+A swap request while one is pending has no effect. A core reset that
+enters before the edge at which the swap is taken cancels it, and one that
+enters at that edge or later keeps the new half. A reset of either domain
+alone keeps the active half (Clocks, resets and modes).
 
 Channel fetchers and bank crossbar
 ----------------------------------
@@ -423,13 +456,14 @@ sample registered at E or later carries the new value and one registered
 earlier the old one. A sample registered at E is sampled at the ports at
 E + 1.
 
-The output register loads unblank[c] only at the edges at which it loads
-a sample of channel c, in slot c, as in release 1.2. At each such edge from
-E on it loads the channel's gate AND NOT MUTE[c]. A write that sets bit c
-therefore closes unblank[c] at the first slot c edge at or after E, and a
-write that clears it opens unblank[c] again at the first slot c edge at or
-after E at which the gate is open. STATUS.GATES shows the unblank outputs,
-so a muted channel reads 0 there.
+Apart from a restart and a core reset, which clear it, the output register
+loads unblank[c] only at the edges at which it loads a sample of channel c,
+in slot c, as in release 1.2. At each such edge from E on it loads the
+channel's gate AND NOT MUTE[c]. A write that sets bit c therefore closes
+unblank[c] at the first slot c edge at or after E, and a write that clears
+it opens unblank[c] again at the first slot c edge at or after E at which
+the gate is open. STATUS.GATES shows the unblank outputs, so a muted
+channel reads 0 there.
 
 Where the first sample of an event, or a due rise of the gate, is
 registered at E itself, the new value applies. A write that sets bit c at
@@ -442,14 +476,13 @@ Resets
 ~~~~~~
 
 MUTE is a safety setting, because a restart of the host software must not
-unmute a channel whose amplifier tripped. It keeps its value through a core
-reset alone and through a host reset alone. It is cleared only at a
-host_clk edge at which both domains are in reset (both synchronized resets
-asserted), as the active half is. The clear is synchronous, because the
-spare flip-flops that hold MUTE keep their reset pins tied inactive. At
-power-up MUTE is undefined until both resets have been asserted together.
-While the core domain is in reset the stream and the gates are low
-whatever MUTE holds.
+unmute a channel whose amplifier tripped. A reset of either domain alone
+keeps it, and it returns to 0 with the active half, at a host_clk edge at
+which both domains are in reset (Clocks, resets and modes). The clear is
+synchronous, because the spare flip-flops that hold MUTE keep their reset
+pins tied inactive. At power-up MUTE is undefined until such an edge. While
+the core domain is in reset the stream and the gates are low whatever MUTE
+holds.
 
 Latency
 -------

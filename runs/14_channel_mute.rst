@@ -228,7 +228,7 @@ flops were already counted.
 Own checks on both fixed revisions (make mute-checks-base, mute-checks-qual, mute-bench,
 mute-bench-fails, all at 8 threads): the four mute cases pass on the patched RTL and at gate level on both
 fixed netlists; the twelve locked runs pass on the patched RTL; both bad patches are caught (90 and 30
-errors that the good copy does not show); eqcheck proves both fixed netlists equivalent to the patched RTL;
+errors that the good copy does not show); the equivalence check proves both fixed netlists equivalent to the patched RTL;
 all eight scan chains shift on both; hold buffers 0.61%; the spare report checks 277 pins of 107 used
 spares against the fix's list and the other 739 spares as before. The clock report, as both release runs
 below give it, reads core_clk spreads of 0.343 and 0.339 ns (base and qualification with the mute; 0.344
@@ -295,7 +295,7 @@ four-state outputs, equivalence of the placed and the ECO netlists, scan shift t
 both, the SRAM gating bench, the gate-enable report, the ECO check); for the fix, the twelve locked runs and
 the four mute cases on the patched RTL (make mute-bench), both bad patches caught (make mute-bench-fails:
 previous_channel 90 and host_reset_clears 30 errors that the good copy does not show), and on each fixed
-revision the mute cases at gate level, eqcheck against the patched RTL (EQUIVALENT, mode settled), scan
+revision the mute cases at gate level, the equivalence check against the patched RTL (EQUIVALENT, mode settled), scan
 shift through all eight chains, the clock report, the hold buffer share and the spare report with the
 fix's list (make mute-checks-base, mute-checks-qual).
 
