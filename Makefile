@@ -193,7 +193,7 @@ CORNER_RC_tt_025C_1v80 := nom
 CORNER_RC_ff_n40C_1v95 := min
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_FILES := $(HANDOFF)/rfseq.gds $(HANDOFF)/rfseq.lef $(HANDOFF)/rfseq.v $(HANDOFF)/rfseq.def $(HANDOFF)/rfseq.odb \
-	$(HANDOFF)/rfseq_func.sdc $(HANDOFF)/rfseq_shift.sdc \
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rfseq_$(mode)_$(corner).sdc)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rfseq_$(corner).lib $(HANDOFF)/rfseq_$(corner).spef)
 
 $(HANDOFF)/rfseq.gds: $(FINAL_GDS)
@@ -205,10 +205,6 @@ $(HANDOFF)/rfseq.v $(HANDOFF)/rfseq.def $(HANDOFF)/rfseq.odb &: $(FINAL_GDS)
 	cp $(RESULTS)/6_final.v $(HANDOFF)/rfseq.v
 	cp $(RESULTS)/6_final.def $(HANDOFF)/rfseq.def
 	cp $(RESULTS)/6_final.odb $(HANDOFF)/rfseq.odb
-
-$(HANDOFF)/rfseq_%.sdc: constraints/rfseq_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
 
 $(HANDOFF)/views.sdc: constraints/rfseq_func.sdc
 	@mkdir -p $(@D)
@@ -324,7 +320,8 @@ eco-violators:
 # the qualification revision's views, written alike; its SDC files carry the base's lines with their own after
 HANDOFF_QUAL := $(HANDOFF)/qual
 HANDOFF_QUAL_FILES := $(HANDOFF_QUAL)/rfseq.gds $(HANDOFF_QUAL)/rfseq.lef $(HANDOFF_QUAL)/rfseq.v $(HANDOFF_QUAL)/rfseq.def \
-	$(HANDOFF_QUAL)/rfseq.odb $(HANDOFF_QUAL)/rfseq_qual_func.sdc $(HANDOFF_QUAL)/rfseq_qual_shift.sdc \
+	$(HANDOFF_QUAL)/rfseq.odb \
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_QUAL)/rfseq_qual_$(mode)_$(corner).sdc)) \
 	$(HANDOFF_QUAL)/touched_instances.tsv \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_QUAL)/rfseq_$(corner).lib $(HANDOFF_QUAL)/rfseq_$(corner).spef)
 
@@ -343,12 +340,11 @@ $(HANDOFF_QUAL)/touched_instances.tsv: $(ECO_GDS)
 	$(MAKE) --no-print-directory eco-changes
 	cp $(ECO_COUNTS) $@
 
-$(HANDOFF_QUAL)/rfseq_qual_%.sdc: constraints/rfseq_%.sdc constraints/rfseq_qual_%.sdc
+# the qualification lines follow the base's, as its SDC sources them
+$(HANDOFF_QUAL)/views.sdc: constraints/rfseq_func.sdc constraints/rfseq_qual_func.sdc
 	@mkdir -p $(@D)
-	{ cat constraints/rfseq_$*.sdc; grep -v '^source \[file join' constraints/rfseq_qual_$*.sdc; } > $@
-
-$(HANDOFF_QUAL)/views.sdc: $(HANDOFF_QUAL)/rfseq_qual_func.sdc
-	grep -v '^set_driving_cell' $< > $@
+	{ cat constraints/rfseq_func.sdc; grep -v '^source \[file join' constraints/rfseq_qual_func.sdc; } \
+		| grep -v '^set_driving_cell' > $@
 
 $(HANDOFF_QUAL)/rfseq.lef: $(HANDOFF_QUAL)/rfseq_ss_100C_1v60.lib
 
@@ -361,6 +357,8 @@ $(HANDOFF_QUAL)/rfseq_%.lib $(HANDOFF_QUAL)/rfseq_%.spef: $(ECO_GDS) $(HANDOFF_Q
 	$(call check_logs,$(HANDOFF_QUAL)/views_$*.log)
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_QUAL_FILES)
+
+include handoff_sdc.mk
 
 # the feed points of [power] in the sign-off configuration, from the final DEF
 power-sources:
@@ -392,12 +390,15 @@ check-floorplan: $(RESULTS)/3_place.odb
 # and builds nothing, so that its variables leave the stage stamps alone.
 SKEW_LIMIT ?= 0.5
 DOMAIN_LIMIT ?= 0.25
+# the AXI4-Lite ready flops take host_clk from its pin (specification, Clock tree and scan)
+OFFSET_REGISTERS ?= u_host.write_open* u_host.read_open*
 CLOCK_DEF ?= $(RESULTS)/4_cts.def
 CLOCK_SPEF ?=
 check-clocks:
 	LEF_FILES='$(LEF_FILES)' LIB_FILES='$(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)' \
 		DEF_FILE=$(CLOCK_DEF) SDC_FILE=constraints/rfseq_func.sdc RC_FILE=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
 		SPEF_FILE=$(CLOCK_SPEF) REPORT=$(BUILD)/clock_report.txt SKEW_LIMIT=$(SKEW_LIMIT) DOMAIN_LIMIT=$(DOMAIN_LIMIT) \
+		OFFSET_REGISTERS='$(OFFSET_REGISTERS)' \
 		openroad -no_init -exit scripts/clock_report.tcl > $(BUILD)/clock_report.log 2>&1 \
 		|| { tail -30 $(BUILD)/clock_report.log; exit 1; }
 	cat $(BUILD)/clock_report.txt

@@ -116,10 +116,13 @@ covers it.
        window, and the macro can write a wrong word. host_rst_n alone
        clears host flops that feed core registers without synchronizers.
      - high
-     - Both internal resets are asserted and released synchronously to
-       their clocks, so every reset edge is timed. Only the output stage is
-       cleared asynchronously.
-     - core_reset, host_reset, recovery and removal checks in sign-off
+     - Both internal resets are released synchronously to their clocks,
+       and the host reset and the core reset behind the output stage are
+       also asserted at a clock edge, so every reset edge that can meet a
+       write is timed. Only the output stage is cleared asynchronously, by
+       the one core synchronizer that also releases the rest of the core.
+     - core_reset, host_reset, reset release bench (make reset-release),
+       recovery and removal checks in sign-off
    * - S4
      - clk and host_clk arrive on separate ports. A core-to-host path
        repaired to zero hold slack fails if host_clk arrives 0.3 ns late,

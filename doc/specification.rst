@@ -706,6 +706,14 @@ scan_out[7:0]) of about equal length. Host-domain flip-flops are on chains
 of their own, and no chain ends on a synchronizer's first stage. Shift
 runs at 20 MHz on both clock ports.
 
+The two flip-flops that drive the AXI4-Lite readies switch at the falling
+edge of host_clk, the core edge between two host edges, so that a core
+reset entering there lowers the readies before the next host edge. Their
+change has 1.5 ns to the port under the 11 ns budget, so they take
+host_clk from its pin, ahead of the tree, and are listed in the sign-off
+configuration as registers clocked apart. They are left out of the scan
+chains, which shift on the rising edge and carry no lock-up latches.
+
 Spare cells
 -----------
 

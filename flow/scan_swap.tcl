@@ -7,9 +7,20 @@ if {$scan_enable eq "NULL"} {
     utl::error FLW 911 "no net scan_en"
 }
 
+# falling-edge flops stay out of the chains, which shift on the rising edge and have no lock-up latches;
+# they are the two AXI4-Lite ready flops
+proc falling_edge {master} {
+    regexp {__df(rtn|bbn)_} [$master getName]
+}
+
 # the scan twin has two more pins, so each flip-flop is made anew under its own name
 set swapped 0
+set falling 0
 foreach inst [$block getInsts] {
+    if {[falling_edge [$inst getMaster]]} {
+        incr falling
+        continue
+    }
     set twin [scan_master [$inst getMaster]]
     if {$twin eq ""} {
         continue
@@ -43,9 +54,9 @@ set left 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isSequential] && [$master getType] ne "BLOCK" && [$inst findITerm SCE] eq "NULL"
-        && ![string match *dlclkp* [$master getName]]} {
+        && ![string match *dlclkp* [$master getName]] && ![falling_edge $master]} {
         utl::warn FLW 913 "[$inst getName] ([$master getName]) has no scan twin"
         incr left
     }
 }
-puts "scan: $swapped flip-flops swapped, $left left"
+puts "scan: $swapped flip-flops swapped, $falling on the falling edge kept out, $left left"

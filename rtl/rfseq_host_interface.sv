@@ -96,13 +96,18 @@ module rfseq_host_interface #(
   logic [15:0] time_high;
 
   // address and data handshakes
-  // the readies leave from core_clk flops that follow the ready flops one core edge later and fall at the
-  // core edge at which the core domain enters reset, also in the middle of a host cycle, so that no
-  // handshake is sampled while it is in reset. A change at that edge has 1.5 ns to the port under the
-  // 11 ns budget, so the ports are driven straight from these flops.
-  always_ff @(posedge clk) begin
-    write_open <= write_ready & rst_n_ahead;
-    read_open <= read_ready & rst_n_ahead;
+  // the readies leave from flops on the falling edge of host_clk, the core edge between two host edges,
+  // one core edge after the ready flops. They fall there when the core domain enters reset at that edge,
+  // so that no handshake is sampled while it is in reset, and the change has half a host cycle to the port
+  // and none of the skew between the two clock ports.
+  always_ff @(negedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      write_open <= 1'b0;
+      read_open <= 1'b0;
+    end else begin
+      write_open <= write_ready & rst_n_ahead;
+      read_open <= read_ready & rst_n_ahead;
+    end
   end
 
   assign s_axi_awready = write_open;

@@ -39,6 +39,19 @@ proc clock_of {pin} {
     lmap one [get_property $pin clocks] {get_name $one}
 }
 
+# registers clocked apart for pin timing (OFFSET_REGISTERS, instance patterns) are left out of the limits
+# and listed on their own
+set offset_patterns [expr {[info exists ::env(OFFSET_REGISTERS)] ? $::env(OFFSET_REGISTERS) : {}}]
+proc clocked_apart {pin} {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    foreach pattern $::offset_patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set report [open $::env(REPORT) w]
 set failed 0
 set extremes {}
@@ -54,10 +67,18 @@ proc judge {report name value limit} {
 
 # every sink of each clock
 set sinks {}
+set apart {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[clocked_apart $pin]} {
+        lappend apart [format "%-10s %8.3f  %s" [join [clock_of $pin]] [latency $pin] [get_full_name $pin]]
+        continue
+    }
     foreach clock [clock_of $pin] {
         dict lappend sinks $clock $pin
     }
+}
+if {[llength $offset_patterns] && ![llength $apart]} {
+    error "no register matches OFFSET_REGISTERS ($offset_patterns)"
 }
 puts $report [format "%-10s %-9s %6s %8s %8s %8s %8s" clock sinks count min mean max spread]
 foreach clock [lsort [dict keys $sinks]] {
@@ -93,6 +114,11 @@ foreach clock [dict keys $extremes] {
     }
 }
 puts $report ""
+if {[llength $apart]} {
+    puts $report "clocked apart for pin timing, outside the limits:"
+    puts $report [join $apart \n]
+    puts $report ""
+}
 dict for {clock value} $spread {
     judge $report "skew of $clock at its registers" $value $skew_limit
 }
@@ -151,6 +177,9 @@ foreach end [lsort -unique $ends] {
         continue
     }
     foreach pin [get_pins -of_objects [get_cells -of_objects $end_pin] -filter "is_register_clock == 1"] {
+        if {[clocked_apart $pin]} {
+            continue
+        }
         foreach clock [clock_of $pin] {
             dict set crossing $clock [get_full_name $pin] [latency $pin]
         }

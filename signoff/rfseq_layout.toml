@@ -215,3 +215,9 @@ reason = "every register and memory word is 32 bits wide, so bits 1:0 of the byt
 figure = "computed_power_mw"
 value = "internal_power_mw + switching_power_mw + leakage_power_mw"
 max = 26.77
+
+# the readies change at the falling edge of host_clk, half a host cycle before the edge that samples them,
+# so their flops take host_clk from its pin, ahead of the tree
+[[timing.offset]]
+name = ["u_host.write_open*", "u_host.read_open*"]
+reason = "the AXI4-Lite ready flops switch on the falling edge of host_clk, when the core domain enters reset at the core edge between two host edges, and have half a host cycle less than the port budget to the port; they are clocked from the host_clk pin, ahead of the tree"

@@ -207,8 +207,9 @@ def test_fix_report_passes_with_its_list(fixed_def, tmp_path):
     listed = spares()
     assert f"stock left by the fix ({CASES / 'fix_used.tsv'}): 3 spares used, {len(listed) - 3} left" in lines
     rows = {line.split()[0]: line.split()[1:] for line in lines if line.startswith(("sky130_fd_sc_hd__", "grid ", "u_"))}
-    assert rows["sky130_fd_sc_hd__nand2_1"][-3:] == ["94", "1", "93"]
-    assert rows["sky130_fd_sc_hd__xor2_1"][-3:] == ["47", "0", "47"]
+    for master, used in (("sky130_fd_sc_hd__nand2_1", 1), ("sky130_fd_sc_hd__xor2_1", 0)):
+        stock = sum(row["master"] == master for row in listed)
+        assert rows[master][-3:] == [str(stock), str(used), str(stock - used)]
     units = dict(entry.split(":") for entry in spare_units().split())
     groups = sorted({row["group"] for row in listed})
     grid = len(groups) - sum(int(count) for count in units.values())
