@@ -264,14 +264,10 @@ Hand-off views
 --------------
 
 ``make`` builds the views of the base revision under build/handoff and
-those of the qualification revision under build/handoff/qual, and ``make
-handoff-mute`` those of the two revisions with the channel mute under
-build/handoff/mute and build/handoff/qual_mute, each with the fix's lists
-of spares used, nets rerouted and masks changed: the
-layout tool's database and its DEF, the GDS, the LEF abstract, Liberty
-for each corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), the netlist,
-the SPEF for each corner and the SDC of each mode (func and shift). The
-qualification SDC files carry the base's lines followed by their own.
+those of the qualification revision under build/handoff/qual: the layout
+tool's database and its DEF, the GDS, the LEF abstract, Liberty for each
+corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), the netlist, the SPEF
+for each corner and the SDC files, which are described below.
 
 Each Liberty view is written in a session of its own with only its
 corner loaded, from the functional SDC without its set_driving_cell
@@ -291,3 +287,64 @@ from the sign-off's extraction, which sets the kit's cut resistances.
 Timed with the sign-off's extraction, the base revision with the mute
 has 0.412 ns of core_clk spread and its domains 0.069 ns apart, against
 0.343 and 0.034 ns from these SPEF files.
+
+SDC files and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base and qualification revisions come with one SDC file for each mode
+(func and shift) and corner, named rfseq_func_ss_100C_1v60.sdc and so on,
+with rfseq_qual in place of rfseq for the qualification revision.
+``make handoff-sdc`` writes them alone. Each file holds the constraints
+that its revision was signed off with, the qualification files the base's
+lines followed by their own, in standard SDC commands that any timer
+reads.
+
+The port budgets of the specification count from the mean clock arrival
+at the block's registers. The block's own constraints give each port
+delay a reference pin for this, the clock pin of the register nearest the
+mean arrival, which the sign-off finds again on every layout and corner.
+In the hand-off files each delay counts from the clock edge at the block's
+clk or host_clk pin instead, with the reference register's clock arrival
+resolved to a number. An input delay is its budget plus that arrival and
+an output delay is its budget less it, with the late arrival in the -max
+delays and the early one in the -min delays, as the timer takes them from
+a reference pin. The sequencer inputs, for example, get 6.25 ns plus the
+late arrival as their -max delay. A comment above the port delays of each
+file names the reference registers and gives both arrivals. On the base
+revision these lie near 3.5 ns (early) and 3.9 ns (late) at the slow
+corner and near 1.3 and 1.4 ns at the fast corner.
+
+The arrivals are timed on the revision's final DEF with the corner's
+Liberty files and the hand-off SPEF of that corner, the parasitics that
+the Liberty views were written from. The delays and the views both count
+from the clock edge at the block's pins with no source latency, and both
+include the tree's insertion delay from clk and host_clk. A timer that
+holds the block as its Liberty view, with these files applied at the
+view's pins and the clocks propagated, therefore times the port paths
+against the budgets that the block was signed off with. In the chip, the
+clock reaches the block's clk and host_clk pins after the chip's own
+latency, and the budgets follow the edge at those pins. The chip's part
+of a path into an input must reach the pin no later than the -max delay
+and no earlier than the -min delay after that edge. The chip's part of a
+path from an output has the -max delay before the next edge at the
+block's clock pin, and the -min delay sets its hold requirement against
+the same edge.
+
+Timed flat on the hand-off SPEF, each hand-off file gives the same slack
+at every port as the block's own constraints with the reference pin, to
+within 0.1 ps, in both modes at the three corners of both revisions. With
+the Liberty view in place of the netlist, the port slacks agree within
+0.06 ns, except for the bound on rst_n and host_rst_n. That bound ignores
+the clock latency, which the view cannot take out of its arcs. A run with
+the view reports the bound looser by about the tree's insertion delay,
+and only the block's flat timing holds the resets to it. A session that
+loads only the kit's cells and the block's view warns about the two SRAM
+derate lines, whose library cell it does not hold. They matter only when
+the block is timed flat.
+
+The sign-off times the block on its own extraction, which sets the kit's
+cut resistances. An extraction made the same way reaches the reference
+registers of the base revision about 0.12 ns later at the slow corner,
+0.10 ns later at the typical and 0.07 ns later at the fast one, so the
+sign-off's port slacks can differ from those of a flat run with these
+files and the hand-off SPEF by up to those amounts.
