@@ -54,8 +54,7 @@ module rfseq #(
   logic [47:0] timebase;
   logic        time_running;
   logic        frame_begins;
-  logic [47:0] frame_base;
-  logic        frame_step;
+  logic [47:0] frame_value;
 
   // event engine
   logic        event_select;
@@ -400,8 +399,7 @@ module rfseq #(
     .timebase(timebase),
     .time_running(time_running),
     .frame_begins(frame_begins),
-    .frame_base(frame_base),
-    .frame_step(frame_step)
+    .frame_value(frame_value)
   );
 
   rfseq_event_engine u_engine (
@@ -412,8 +410,7 @@ module rfseq #(
     .restart(restart),
     .slot(slot),
     .frame_begins(frame_begins),
-    .frame_base(frame_base),
-    .frame_step(frame_step),
+    .frame_value(frame_value),
     .swap_request(swap_request),
     .write_pipeline_empty(write_pipeline_empty),
     .event_select(event_select),

@@ -6,8 +6,7 @@ module rfseq_event_engine (
   input  logic        restart,
   input  logic [2:0]  slot,
   input  logic        frame_begins,
-  input  logic [47:0] frame_base,
-  input  logic        frame_step,
+  input  logic [47:0] frame_value,
   input  logic        swap_request,
   input  logic        write_pipeline_empty,
 
@@ -77,13 +76,12 @@ module rfseq_event_engine (
 
   logic        boundary;
   logic        boundary_armed;
-  logic [47:0] boundary_base;
-  logic        boundary_step;
-  logic        base_clk;
+  logic [47:0] boundary_value;
+  logic        boundary_clk;
   logic        evaluate;
   logic        evaluate_armed;
-  logic [47:0] frame_value;
-  logic        value_clk;
+  logic [47:0] compare_value;
+  logic        compare_clk;
   logic        compare_valid;
   logic [2:0]  chunk_equal;
   logic [2:0]  chunk_less;
@@ -268,34 +266,33 @@ module rfseq_event_engine (
     compare_valid <= evaluate & ~consume & (armed_valid | evaluate_armed);
   end
 
-  rfseq_clock_gate u_base_gate (
+  rfseq_clock_gate u_boundary_gate (
     .clk(clk),
     .enable(frame_begins),
     .test_enable(test_mode),
-    .gated_clk(base_clk)
+    .gated_clk(boundary_clk)
   );
 
-  always_ff @(posedge base_clk) begin
-    boundary_base <= frame_base;
-    boundary_step <= frame_step;
+  always_ff @(posedge boundary_clk) begin
+    boundary_value <= frame_value;
   end
 
-  rfseq_clock_gate u_value_gate (
+  rfseq_clock_gate u_compare_gate (
     .clk(clk),
     .enable(boundary),
     .test_enable(test_mode),
-    .gated_clk(value_clk)
+    .gated_clk(compare_clk)
   );
 
-  always_ff @(posedge value_clk) begin
-    frame_value <= boundary_base + 48'(boundary_step);
+  always_ff @(posedge compare_clk) begin
+    compare_value <= boundary_value;
   end
 
   // compare in two stages: 16-bit chunks, then the whole time
   for (genvar i = 0; i < 3; i++) begin : chunk
     always_ff @(posedge clk) begin
-      chunk_equal[i] <= armed.start_time[16*i +: 16] == frame_value[16*i +: 16];
-      chunk_less[i] <= armed.start_time[16*i +: 16] < frame_value[16*i +: 16];
+      chunk_equal[i] <= armed.start_time[16*i +: 16] == compare_value[16*i +: 16];
+      chunk_less[i] <= armed.start_time[16*i +: 16] < compare_value[16*i +: 16];
     end
   end
 

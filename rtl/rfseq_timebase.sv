@@ -9,8 +9,7 @@ module rfseq_timebase (
   output logic [47:0] timebase,
   output logic        time_running,
   output logic        frame_begins,
-  output logic [47:0] frame_base,
-  output logic        frame_step
+  output logic [47:0] frame_value
 );
 
   logic        load;
@@ -19,6 +18,7 @@ module rfseq_timebase (
   logic        frame_end;
   logic [47:0] next_timebase;
   logic        next_running;
+  logic        frame_step;
 
   // sequencer port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -86,7 +86,7 @@ module rfseq_timebase (
   // timebase register takes its value one edge later, so the value is formed
   // here from the pins and the next state
   assign frame_begins = rst_n & ((seq_load | seq_start) ? seq_start : (slot == 3'd4) & ~restart & time_running);
-  assign frame_base = seq_load ? seq_time : next_timebase;
   assign frame_step = seq_load ? 1'b0 : seq_start ? next_running : 1'b1;
+  assign frame_value = seq_load ? seq_time : next_timebase + 48'(frame_step);
 
 endmodule
