@@ -772,7 +772,7 @@ path; each group's two delay cells give that with room. The diodes serve
 the new nets that a fix routes over long distances.
 
 Groups are placed from the data flow after global placement, by query and
-without typed coordinates. The core is cut into tiles of 300 um, and every
+without typed coordinates. The core is cut into tiles of 450 um, and every
 tile that holds at least 40 placed cells, or at least 8 registers,
 outside the keep-outs gets one group at the median place of those cells.
 The register count brings groups into the strips along the macros' outer
@@ -796,13 +796,13 @@ nearest spare flip-flop of its own clock domain and to the nearest group.
    * - figure
      - plan
    * - groups
-     - about 40 (one per 300 um tile with logic, and 8 over units),
-       158.9 um2 each, about 6,400 um2
+     - about 34 (one per 450 um tile with logic, and 8 over units),
+       158.9 um2 each, about 5,400 um2
    * - placed area, clock buffers for the spares included
-     - at most 8,000 um2, 1 to 2% of the 0.40 mm2 of placed standard cells
+     - at least 4,000 um2, and no more than the outline leaves under the
+       floorplan check's 49.0% once the logic is placed
    * - utilization (cells, taps and macros over the core)
-     - 48.75% in release 1.1, about 48.9% with the spares, under the
-       floorplan check's 49.0%
+     - under the floorplan check's 49.0%
 
 Every input of a spare gate is tied to its group's tie cell, every output
 is left open, and the gates and tie nets are kept from repair and

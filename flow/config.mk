@@ -45,7 +45,7 @@ export MAX_ROUTING_LAYER = met5
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
-export SPARE_PITCH = 300
+export SPARE_PITCH = 450
 export SPARE_TILE_CELLS = 40
 export SPARE_TILE_REGISTERS = 8
 export SPARE_MACRO_MARGIN = 10
