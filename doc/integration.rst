@@ -50,53 +50,54 @@ macro whatever its clocks do; the cells and the macros' own views draw
 Spare cells
 -----------
 
-From release 1.2 both revisions carry 846 spare cells in 47 groups for
-later metal-only fixes (specification, Spare cells). None drives
-anything: every spare gate's inputs are tied to its group's tie cell and
-its output is open, and each of the 94 spare flip-flops (78 on core_clk,
-16 on host_clk) has its data input tied low and its reset tied inactive,
-and drives only the scan input of the next flip-flop on its chain. The
-chip sees them only as area, leakage and clock load: 7,468 um2 of cells
-(1.83% of the block's standard cells) and 33 clock buffers of 156 um2
-that drive spare flip-flops alone. At the workload they draw 0.33 mW at
-the spare flip-flops' clock pins and about 0.26 mW more in the clock
-network that reaches them; their leakage is a few nW at the typical
-corner. They sit inside the outline, and the
-pins, pin order, supply pins and timing budgets are unchanged. A later
-fix that uses them changes the block's masks from mcon upwards only, and
-comes with new views of the revision that it fixes.
+Both revisions carry 612 spare cells in 34 groups for later metal-only
+fixes (specification, Spare cells). None drives anything: every spare
+gate's inputs are tied to its group's tie cell and its output is open,
+and each of the 68 spare flip-flops (58 on core_clk, 10 on host_clk) has
+its data input tied low and its reset tied inactive, and drives only the
+scan input of the next flip-flop on its chain. The chip sees them only
+as area, leakage and clock load: 5,403 um2 of cells (1.32% of the block's
+standard cells) and 48 clock buffers of 227 um2 that drive spare
+flip-flops alone. For release 1.2's 94 spare flip-flops the power at the
+workload was estimated at 0.33 mW at their clock pins and about 0.26 mW
+in the clock network that reaches them; it was not measured again for
+these 68. They sit inside the outline, and the pins, pin order, supply
+pins and timing budgets are unchanged. A later fix that uses them changes
+the block's masks from mcon upwards only, and comes with new views of the
+revision that it fixes.
 
-Channel mute (release 1.3)
---------------------------
+Release 1.5
+-----------
 
-Release 1.3 adds the host register MUTE (interface description, Channel
-mute) to both revisions as a metal-only fix on the spare cells of release
-1.2. Each fixed revision keeps its revision's cells, places, clock tree,
-pins, pin order, outline and supply wiring; only the nets whose pins the
-fix changes are rerouted (the hand-off lists them in nets_rerouted.txt),
-and every other net keeps its wiring. For the chip this means:
+Release 1.5 lays both revisions out anew from RTL that holds the channel
+mute (interface description, Channel mute), which releases 1.3 and 1.4
+carried as a metal-only fix, and the repairs of seven faults at the
+ports. The outline, the pins and their order, the supply pins and the
+port budgets are those of release 1.4, and the block drops into the same
+place. Every layer of the layout changes, so the chip takes all masks
+and the new views under build/handoff and build/handoff/qual. For the
+chip and its software this means:
 
-- No port, pin, pin shape, supply pin or timing budget changes, and the
-  block drops into the same place. The fixed revisions come with new
-  views (database, DEF, GDS, LEF, netlist, SDC of each mode, Liberty and
-  SPEF of each corner) under build/handoff/mute and
-  build/handoff/qual_mute, which replace those of release 1.2 in the
-  chip's timing and LVS.
-- The masks to reissue are those of the routing layers and vias that the
-  fix changes, listed in masks_changed.txt: mcon, met1, via, met2, via2,
-  met3, via3 and met4, with li1 listed because the new mcon vias carry
-  their li1 landing shapes, which lie on the cells' own li1 pins. via4 and
-  met5 are unchanged, and the fix's sign-off proves them so. The base
-  layers (diffusion, poly, contacts and local interconnect of the cells)
-  are those of release 1.2.
 - Software gets the register MUTE at 0x001C. It must be written to mute
-  a channel whose amplifier is out of service; the setting survives a
+  a channel whose amplifier is out of service. The setting survives a
   restart of the host software (host reset) and a core reset, and is
-  cleared only when both resets are asserted together, as at power-up.
-  Addresses 0x0018, 0x00FC and 0x0180 still answer DECERR.
-- The spare stock left is given by the spare report of each fixed
-  revision (make spare-report-mute, spare-report-qual-mute), by kind and
-  by region.
+  cleared only at a host_clk edge at which both domains are in reset, as
+  at power-up. Addresses 0x0018, 0x00FC and 0x0180 still answer DECERR.
+- The AXI4-Lite readies rise at the core edge after the host edge that
+  samples the valids and fall at the core edge at which the core domain
+  enters reset, so no handshake is sampled in a core reset. The two
+  flip-flops that drive them take host_clk from its pin, ahead of the
+  tree, and are left out of the scan chains.
+- A TIME_LOW read that a core reset meets at its handshake edge or the
+  next core edge answers SLVERR, and software reads the timebase again.
+- A record's fire or late skip stands whatever restart or core reset
+  follows its frame boundary, and LATE is kept through a core reset that
+  enters right after a skip.
+- rst_n may be released asynchronously. The stream and the core leave
+  reset at the same edge, and the sequencer pulse sampled at the fourth
+  clk edge after the release is the first that is surely obeyed.
+- The hand-off SDC files are written for each mode and corner with their
+  port delays as numbers (Hand-off views).
 
 Clocks and resets
 -----------------
@@ -110,8 +111,10 @@ domains, and a larger skew is not covered by its sign-off.
 
 rst_n and host_rst_n may be asserted and released asynchronously. Each
 must be held low for at least four cycles of its clock with the clock
-running. At power-up both must be asserted together, because only a
-reset of both domains returns the active half to 0.
+running. At power-up both must be low together for at least one host_clk
+edge after both have been synchronized, because only a host edge that
+finds both domains in reset returns the active half and MUTE to 0. Both
+pins held low together for four host cycles do this.
 
 Supplies
 --------
