@@ -181,7 +181,7 @@ analyses-tests:
 	@echo "analyses tests: electromigration reports a miss on a narrowed strap and a narrowed clock net"
 	@echo "analyses tests: electromigration fails on a current column and a driver's activity removed"
 
-# the final layouts against the hashes of release 1.3
+# the final layouts against the recorded hashes of runs/layout_hashes.tsv
 layout-hashes:
 	python3 scripts/layout_hashes.py --build build --list runs/layout_hashes.tsv --check
 

@@ -14,6 +14,45 @@ rest on the SRAM macros' typical-only view and on the specification's
 5 mW per macro, so they are estimates (run record First routed database
 and whole sign-off).
 
+Release 1.5
+-----------
+
+Release 1.5 repairs seven faults seen at the ports and the hand-off SDC
+files, and lays both revisions out anew from RTL that holds the channel
+mute, which releases 1.3 and 1.4 carried as a metal-only fix (run record
+Port repairs and new layout):
+
+- A memory write whose request met the end-of-table swap was written into
+  the half that plays; SHADOW_BUSY is now set at the take.
+- The output stage and the core took rst_n through two synchronizers and
+  could leave reset one edge apart; one synchronizer now releases both.
+- A restart one or two edges after a frame boundary undid that boundary's
+  fire or skip, and a core reset within four edges of a late skip lost
+  LATE; a boundary's outcome now stands whatever follows it.
+- The AXI4-Lite port could sample a handshake while the core domain was
+  in reset; the readies now fall at the core edge at which it enters.
+- A TIME_LOW read met by a core reset answered OKAY with zero; it now
+  answers SLVERR.
+- Overlapping resets cleared the active half at a core edge where MUTE
+  was kept; both are now cleared only at a host edge that finds both
+  domains in reset.
+- The hand-off SDC files sourced the sign-off's procedures; they are now
+  written for each mode and corner with the port delays as numbers.
+
+Every layer of the layout changes. The outline, the pins and their order,
+the supply pins and the port budgets are those of release 1.4. The spare
+groups stand on 450 um tiles (34 groups, 612 cells) to keep utilization
+under the floorplan check's 49.0%.
+
+Status
+~~~~~~
+
+The layouts built from commit 8979399 passed the whole sign-off of both
+revisions (SIGNOFF PASS rfseq, 29 checks with the record written, and
+rfseq_qual, 30 checks) and every own check, and their figures are
+recorded in runs/signoff.csv (run record Port repairs and new layout,
+Figures). Nothing is on the pending list.
+
 Release 1.4
 -----------
 

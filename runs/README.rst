@@ -208,6 +208,42 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 0 (DRC, router), LVS clean, no antenna
      - 407,013 and 407,653, as release 1.3
      - 48.82% and 48.83%
+   * - 16_port_repairs, readies from core_clk flops
+     - GDS of the base, sign-off slack, clocks and electrical
+     - 0.053
+     - 0
+     - -0.085 (output hold, s_axi_arready)
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+   * - 16_port_repairs, readies from falling-edge host_clk flops in the tree
+     - GDS of the base, sign-off slack
+     - -0.118 (s_axi_awready)
+     - -0.304
+     - 0.061
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+   * - 16_port_repairs, the same flops on the host_clk pin through a clock buffer, 300 um spare tiles
+     - GDS of both revisions, whole sign-off of the base (antenna failed)
+     - 1.279
+     - 0
+     - 0.051
+     - not recorded
+     - 0 DRC markers, one antenna ratio at its limit
+     - not recorded
+     - 49.09%
+   * - 16_port_repairs, frame value incremented ahead of its register, 450 um spare tiles
+     - GDS of both revisions, SIGNOFF PASS on each (recorded)
+     - 1.111 (base), 1.108 (qualification)
+     - 0
+     - 0.020 (base), 0.0005 (qualification)
+     - not recorded
+     - 0 (DRC, router), LVS clean, no antenna
+     - 410,604 and 411,530
+     - 48.87%
 
 12_worst_paths reads the routed layouts of releases 1.0 and 1.1 (worst setup and hold paths, ten worst
 hold endpoints) and traces why release 1.0's setup slack fell from 0.859 to 0.554 ns; it builds no
@@ -217,4 +253,6 @@ on both fixed layouts.
 15_hand_off_analyses times the four revisions of release 1.3 at the kit's other temperature and with a
 crosstalk bound, and holds their currents to the kit's electromigration limits; it builds no layout.
 The release run of 113a031 rebuilt the four revisions of release 1.3 unchanged, signed them off and ran
-the analyses on them (record Hand-off analyses, Release run).
+the analyses on them (record Hand-off analyses, Release run). 16_port_repairs lays both revisions out anew
+from the repaired RTL with the mute in it; its runs settle how the AXI4-Lite readies reach their ports and
+how the added logic fits the outline.
