@@ -51,7 +51,14 @@ The layouts built from commit 8979399 passed the whole sign-off of both
 revisions (SIGNOFF PASS rfseq, 29 checks with the record written, and
 rfseq_qual, 30 checks) and every own check, and their figures are
 recorded in runs/signoff.csv (run record Port repairs and new layout,
-Figures). Nothing is on the pending list.
+Figures). Release 1.5 is commit 3021fea. ``make signoff
+SIGNOFF_ARGS=--release NUM_CORES=8`` on a clean clone of it with the
+locked files beside it ended in SIGNOFF PASS rfseq (30 checks) and
+rfseq_qual (31) with every own check passing, in 54 min 18 s. ``make
+analyses NUM_CORES=8`` took 10 min 24 s and printed 34 bounds met, 14
+missed and 4 findings, and ``make layout-hashes`` found the four DEFs and
+GDS files equal to the recorded hashes (run record Port repairs and new
+layout, Release run). Nothing is on the pending list.
 
 Release 1.4
 -----------

@@ -216,6 +216,17 @@ fast corner, in place of net4999 of the old layout).
 
 runs/layout_hashes.tsv holds the sha256 of the four final DEF and GDS files of these layouts.
 
+Release run
+-----------
+
+Commit 3021fea was cloned clean with the locked files beside it and built in an empty build folder
+(2026-12-23 01:31:28 to 02:36:20 UTC). ``make signoff SIGNOFF_ARGS=--release NUM_CORES=8`` ended in
+SIGNOFF PASS rfseq (30 checks, the record check among them, 19 of 19 figures within its bounds) and
+SIGNOFF PASS rfseq_qual (31 checks), with every own check passing, in 3,258 s. ``make analyses
+NUM_CORES=8`` took 624 s and printed 34 bounds met, 14 missed and 4 findings, line for line those of
+the figures above, and ``make layout-hashes`` found the four DEF and GDS files equal to
+runs/layout_hashes.tsv (4 of 4).
+
 Not run or not checked
 ----------------------
 

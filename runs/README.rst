@@ -244,6 +244,16 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 0 (DRC, router), LVS clean, no antenna
      - 410,604 and 411,530
      - 48.87%
+   * - 16_port_repairs, release run of 3021fea (release 1.5)
+     - GDS of both revisions, SIGNOFF PASS on each with every own check; DEFs and GDS files equal to the
+       recorded hashes
+     - 1.111 (base), 1.108 (qualification)
+     - 0
+     - 0.020 (base), 0.0005 (qualification)
+     - not recorded
+     - 0 (DRC, router), LVS clean, no antenna
+     - 410,604 and 411,530
+     - 48.87%
 
 12_worst_paths reads the routed layouts of releases 1.0 and 1.1 (worst setup and hold paths, ten worst
 hold endpoints) and traces why release 1.0's setup slack fell from 0.859 to 0.554 ns; it builds no
