@@ -60,6 +60,14 @@ missed and 4 findings, and ``make layout-hashes`` found the four DEFs and
 GDS files equal to the recorded hashes (run record Port repairs and new
 layout, Release run). Nothing is on the pending list.
 
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` (through ``.ci/run``) passed on a clean checkout of 32b5854
+with the locked files beside it and an empty HOME, in 351 s (5 min
+51 s), with 75 tests of the project's own checks, the ten extra cases,
+their ten bad patches and the reset release bench in it.
+
 Release 1.4
 -----------
 
