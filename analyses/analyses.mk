@@ -1,6 +1,7 @@
 # hand-off analyses of the two revisions as built by make signoff: timing at the kit's other temperature,
 # a crosstalk bound and electromigration. They build nothing and judge nothing for sign-off: a bound that is
-# missed is printed as missed, and the target fails only when an analysis cannot run.
+# missed is printed as missed, and the target fails when an analysis cannot run or when a clock net of either
+# revision exceeds the derated electromigration limit (analyses/clock_em_check.py).
 .PHONY: analyses analyses-run analyses-tests layout-hashes layout-hashes-fails
 
 ANALYSES := build/analyses
@@ -117,6 +118,7 @@ analyses:
 		findings=$$(grep -c ': finding' $(ANALYSES)/summary.txt); \
 		echo "hand-off analyses: $$met bounds met, $$missed missed, $$findings findings"
 	@grep -E ': (missed|finding)' $(ANALYSES)/summary.txt || true
+	python3 analyses/clock_em_check.py $(foreach revision,$(ANALYSIS_REVISIONS),$(ANALYSES)/em/$(revision)/signal.txt)
 
 # each analysis script on a bad input and on a malfunction. The crosstalk summary takes the sessions of the base
 # revision in shift mode at the fast corner, where the setup bound is met with margin.
@@ -171,6 +173,8 @@ analyses-tests:
 		LIMITS_LEF=$(KIT_TECH_LEF) TEMPERATURE=$(EM_TEMPERATURE) VOLTAGE=$(EM_VOLTAGE) REPORT=$(EM_TEST)/signal_narrow.txt \
 		openroad -no_init -no_splash -threads 2 -exit analyses/em_signal.tcl > $(EM_TEST)/signal_narrow.log 2>&1
 	grep '^em narrow signal_clock: missed, worst ratio [0-9.]* (clknet_0_clk, met2 0.050 um' $(EM_TEST)/signal_narrow.log
+	! python3 analyses/clock_em_check.py $(EM_TEST)/signal_narrow.txt > $(EM_TEST)/clock_narrow.log
+	grep '^clock em narrow: FAIL, 1 of [0-9]* clock nets over the derated limit: clknet_0_clk ' $(EM_TEST)/clock_narrow.log
 	grep -v '^set "::so::activity(seq_start)"' build/signoff/rfseq/activity/activity.tcl > $(EM_TEST)/activity.tcl
 	! REVISION=no_activity LEF_FILES='$(LEF_FILES)' LIB_FILES='$(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT_SRAM_LIB)' \
 		DEF_FILE=$(ANALYSIS_DEF_base) SDC_FILE=constraints/rfseq_func.sdc \
@@ -178,7 +182,7 @@ analyses-tests:
 		LIMITS_LEF=$(KIT_TECH_LEF) TEMPERATURE=$(EM_TEMPERATURE) VOLTAGE=$(EM_VOLTAGE) REPORT=$(EM_TEST)/no_activity.txt \
 		openroad -no_init -no_splash -threads 2 -exit analyses/em_signal.tcl > $(EM_TEST)/no_activity.log 2>&1
 	grep '^em no_activity signal: cannot run' $(EM_TEST)/no_activity.log
-	@echo "analyses tests: electromigration reports a miss on a narrowed strap and a narrowed clock net"
+	@echo "analyses tests: electromigration reports a miss on a narrowed strap and a narrowed clock net, and the clock check fails on it"
 	@echo "analyses tests: electromigration fails on a current column and a driver's activity removed"
 
 # the final layouts against the recorded hashes of runs/layout_hashes.tsv

@@ -131,6 +131,40 @@ def test_temperature_fails_without_an_item(tmp_path):
     assert "no hold/func/ff_100C_1v95 item" in output
 
 
+# clock nets against the derated electromigration limit
+
+def test_clock_check_fails_on_the_nets_over_the_limit():
+    code, output = run("analyses/clock_em_check.py", CASES / "em" / "clock_over.txt")
+    assert code == 1
+    assert "clock em base: FAIL, 6 of 8 clock nets over the derated limit: clknet_4_3_0_clk 1.314" in output
+
+
+def test_clock_check_passes_on_nets_within_the_limit():
+    code, output = run("analyses/clock_em_check.py", CASES / "em" / "clock_within.txt")
+    assert code == 0, output
+    assert "clock em base: pass" in output
+
+
+def test_clock_check_fails_on_a_table_cut_short(tmp_path):
+    lines = (CASES / "em" / "clock_over.txt").read_text().splitlines()
+    cut = [line for line in lines if not line.startswith("  clknet_7_8__f_clk ")]
+    assert len(cut) == len(lines) - 1
+    (tmp_path / "cut.txt").write_text("\n".join(cut) + "\n")
+    code, output = run("analyses/clock_em_check.py", tmp_path / "cut.txt")
+    assert code == 1
+    assert "names 8 nets and holds 7 rows" in output
+
+
+def test_clock_check_fails_on_a_summary_that_disagrees(tmp_path):
+    text = (CASES / "em" / "clock_over.txt").read_text()
+    changed = text.replace("em base signal_clock: missed, worst ratio 1.314", "em base signal_clock: met, worst ratio 1.314")
+    assert changed != text
+    (tmp_path / "met.txt").write_text(changed)
+    code, output = run("analyses/clock_em_check.py", tmp_path / "met.txt")
+    assert code == 1
+    assert "disagrees" in output
+
+
 # layout hashes
 
 def record(kind, body=b""):
