@@ -5,9 +5,11 @@ ECO_REPAIR := $(CURDIR)/tools/eco_repair.tcl
 
 # the tree builder spends skew on timing unless it is bounded, and copies of the capture gates would
 # leave the SRAM leaves; the routed tree is evened out after detailed routing. No tree cell stands more
-# than 420 um from a cell that it drives, which keeps every clock net's load, and so its current, within
-# what the minimum-width met1 and met2 wire at its driver's pin carries at 100 C
-ORFS_TOOLS := OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS='-max_skew 0.3 -no_gate_clones -distance_between_buffers 420' ESTIMATES_TCL=$(ESTIMATES_TCL) \
+# than 500 um from a cell that it drives, and every level but the nets at the registers gets the rule of
+# double spacing: together they keep every clock net's load, and so its current, within what the
+# minimum-width met1 and met2 wire at its driver's pin carries at 100 C
+ORFS_TOOLS := OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS='-max_skew 0.3 -no_gate_clones -distance_between_buffers 500 -apply_ndr full' \
+	ESTIMATES_TCL=$(ESTIMATES_TCL) \
 	POST_DETAIL_ROUTE_TCL=$(ROUTE_TCL)
 LAYOUT_RUN := $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 
