@@ -172,9 +172,9 @@ analyses-tests:
 		SPEF_FILE=$(ANALYSES)/crosstalk/base/ss_100C_1v60_doubled.spef ACTIVITY_FILE=build/signoff/rfseq/activity/activity.tcl \
 		LIMITS_LEF=$(KIT_TECH_LEF) TEMPERATURE=$(EM_TEMPERATURE) VOLTAGE=$(EM_VOLTAGE) REPORT=$(EM_TEST)/signal_narrow.txt \
 		openroad -no_init -no_splash -threads 2 -exit analyses/em_signal.tcl > $(EM_TEST)/signal_narrow.log 2>&1
-	grep '^em narrow signal_clock: missed, worst ratio [0-9.]* (clknet_0_clk, met2 0.050 um' $(EM_TEST)/signal_narrow.log
+	grep '^em narrow signal_clock: missed, worst ratio [0-9.]* (clknet_10_16_0_clk, met2 0.050 um' $(EM_TEST)/signal_narrow.log
 	! python3 analyses/clock_em_check.py $(EM_TEST)/signal_narrow.txt > $(EM_TEST)/clock_narrow.log
-	grep '^clock em narrow: FAIL, 1 of [0-9]* clock nets over the derated limit: clknet_0_clk ' $(EM_TEST)/clock_narrow.log
+	grep '^clock em narrow: FAIL, 1 of [0-9]* clock nets over the derated limit: clknet_10_16_0_clk ' $(EM_TEST)/clock_narrow.log
 	grep -v '^set "::so::activity(seq_start)"' build/signoff/rfseq/activity/activity.tcl > $(EM_TEST)/activity.tcl
 	! REVISION=no_activity LEF_FILES='$(LEF_FILES)' LIB_FILES='$(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT_SRAM_LIB)' \
 		DEF_FILE=$(ANALYSIS_DEF_base) SDC_FILE=constraints/rfseq_func.sdc \
