@@ -384,7 +384,8 @@ layout. The review of that plan found five faults.
        current; the sign-off's extraction tool and rules; the limits derated to 100 C by Black's equation
        (Ea 0.9 eV, n 2, factor 0.680).
      - make analyses, em_grid and em_signal (run record Hand-off analyses, Electromigration): the grid
-       meets the bar, three clock nets miss it on RMS in the whole-net bound
+       meets the bar; every clock net meets it on the layouts of release 1.6 (run record Clock net
+       currents), and make analyses fails when one does not (analyses/clock_em_check.py)
    * - H3
      - At -40 C the cells have about 32% more transition at 100 fF and 25% less maximum capacitance, so a
        timing run at the added corners fails the electrical items of the qualification revisions

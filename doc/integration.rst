@@ -56,8 +56,8 @@ gate's inputs are tied to its group's tie cell and its output is open,
 and each of the 68 spare flip-flops (58 on core_clk, 10 on host_clk) has
 its data input tied low and its reset tied inactive, and drives only the
 scan input of the next flip-flop on its chain. The chip sees them only
-as area, leakage and clock load: 5,403 um2 of cells (1.32% of the block's
-standard cells) and 48 clock buffers of 227 um2 that drive spare
+as area, leakage and clock load: 5,403 um2 of cells (1.30% of the block's
+standard cells) and 61 clock buffers of 283 um2 that drive spare
 flip-flops alone. For release 1.2's 94 spare flip-flops the power at the
 workload was estimated at 0.33 mW at their clock pins and about 0.26 mW
 in the clock network that reaches them; it was not measured again for
@@ -65,6 +65,21 @@ these 68. They sit inside the outline, and the pins, pin order, supply
 pins and timing budgets are unchanged. A later fix that uses them changes
 the block's masks from mcon upwards only, and comes with new views of the
 revision that it fixes.
+
+Release 1.6
+-----------
+
+Release 1.6 lays both revisions out anew from the RTL of release 1.5,
+with no cell of the clock tree more than 500 um from a cell that it
+drives and the tree's rule of double spacing on every level above the
+registers, so that every clock net's current stays within the kit's
+limit (Crosstalk, temperature and currents). The function, the outline,
+the pins and their order, the supply pins and the port budgets are those
+of release 1.5. Every layer of the layout changes, so the chip takes all
+masks and the new views. The trees are deeper: the mean clock arrival at
+the registers is about 3.9 ns at ss_100C_1v60 and 1.4 ns at ff_n40C_1v95
+(3.3 and 1.2 ns in release 1.5), which the Liberty views and the hand-off
+SDC files carry.
 
 Release 1.5
 -----------
@@ -235,33 +250,36 @@ Crosstalk, temperature and currents
 
 The block's sign-off times setup at ss_100C_1v60 and hold at ff_n40C_1v95
 (and tt_025C_1v80), with each coupling capacitance counted once, as if to
-ground. The hand-off analyses of release 1.4 (run record Hand-off
-analyses, ``make analyses``) go beyond that on the four revisions of
-release 1.3 and changed no layout. The chip team should take these
-results into its own sign-off:
+ground. The hand-off analyses (``make analyses``) go beyond that on the
+delivered layouts of both revisions (run record Clock net currents,
+Figures). The chip team should take these results into its own sign-off:
 
-- Temperature. At ss_n40C_1v60 functional setup misses by about 1.09 ns in
-  the complex multiplier's final sum, on every revision, because the kit's
-  cells are slower cold at 1.60 V. The block is therefore signed off for
-  a junction temperature of 100 C at the slow corner and -40 C at the
-  fast corner only. Operation near -40 C at 1.60 V is not covered. Hold at
-  ff_100C_1v95 passes on every revision (0.077 ns worst, qualification
-  revision), and shift-mode setup keeps 0.09 ns cold. Transition at
-  ss_n40C_1v60 exceeds the slow corner's limit on 5 to 7 pins of the base
-  revisions and on 1,061 to 1,101 pins of the qualification revisions.
+- Temperature. At ss_n40C_1v60 functional setup misses by 0.718 ns (base)
+  and 0.721 ns (qualification) in the interpolator's coefficient
+  products, because the kit's cells are slower cold at 1.60 V. The block
+  is therefore signed off for a junction temperature of 100 C at the slow
+  corner and -40 C at the fast corner only. Operation near -40 C at
+  1.60 V is not covered. Hold at ff_100C_1v95 passes (0.060 ns base,
+  0.040 ns qualification), and shift-mode setup keeps 2.07 ns cold.
+  Transition at ss_n40C_1v60 exceeds the slow corner's limit on 11 pins
+  of the base revision (1.585 ns worst against 1.5 ns, with one driver
+  over its capacitance limit) and on 1,437 pins of the qualification
+  revision (against 1.0 ns).
 - Crosstalk. With every neighbour switching against late arrivals and
   with early ones, functional setup at the slow corner misses by up to
-  1.09 ns on the memory port's response path and hold misses by up to
-  0.38 ns at both corners, mostly from coupling on the clock trees, where
-  core_clk and host_clk meet among other places. This is a bound without
-  a noise engine, and no glitch analysis was made. A chip flow with
-  crosstalk-aware timing should time the block flat from its SPEF, which
-  keeps the coupling capacitances.
+  0.225 ns (base) and 0.254 ns (qualification) on the host port's write
+  data into the memory port, and hold misses by up to 0.476 and 0.585 ns
+  at the slow corner (scan inputs) and 0.321 and 0.349 ns at the fast
+  corner (host write data), mostly from coupling on the clock trees. This
+  is a bound without a noise engine, and no glitch analysis was made. A
+  chip flow with crosstalk-aware timing should time the block flat from
+  its SPEF, which keeps the coupling capacitances.
 - Currents. Every grid strap, rail and via array carries at most 0.59 of
-  its limit derated to 100 C at the IR analysis's load. Three clock nets
-  exceed the derated RMS limit on their narrowest met2 wire (ratio up to
-  1.18) when the whole net's current, with every coupling doubled, is put
-  on that wire; every other signal net stays under 0.5.
+  its limit derated to 100 C at the IR analysis's load. Every clock net
+  stays within the derated RMS limit when its whole current, with every
+  coupling doubled, is put on its narrowest met1 or met2 wire (0.957 of it
+  at most, clknet_10_16_0_clk), and every other signal net stays under
+  0.35.
 
 Hand-off views
 --------------
@@ -314,7 +332,7 @@ delays and the early one in the -min delays, as the timer takes them from
 a reference pin. The sequencer inputs, for example, get 6.25 ns plus the
 late arrival as their -max delay. A comment above the port delays of each
 file names the reference registers and gives both arrivals. On the base
-revision these lie near 3.5 ns (early) and 3.9 ns (late) at the slow
+revision these lie near 3.6 ns (early) and 4.0 ns (late) at the slow
 corner and near 1.3 and 1.4 ns at the fast corner.
 
 The arrivals are timed on the revision's final DEF with the corner's
@@ -337,7 +355,7 @@ Timed flat on the hand-off SPEF, each hand-off file gives the same slack
 at every port as the block's own constraints with the reference pin, to
 within 0.1 ps, in both modes at the three corners of both revisions. With
 the Liberty view in place of the netlist, the port slacks agree within
-0.06 ns, except for the bound on rst_n and host_rst_n. That bound ignores
+0.04 ns, except for the bound on rst_n and host_rst_n. That bound ignores
 the clock latency, which the view cannot take out of its arcs. A run with
 the view reports the bound looser by about the tree's insertion delay,
 and only the block's flat timing holds the resets to it. A session that
@@ -346,8 +364,9 @@ derate lines, whose library cell it does not hold. They matter only when
 the block is timed flat.
 
 The sign-off times the block on its own extraction, which sets the kit's
-cut resistances. An extraction made the same way reaches the reference
-registers of the base revision about 0.12 ns later at the slow corner,
-0.10 ns later at the typical and 0.07 ns later at the fast one, so the
-sign-off's port slacks can differ from those of a flat run with these
-files and the hand-off SPEF by up to those amounts.
+cut resistances. The sign-off's extraction reaches the core_clk reference
+registers of the base revision about 0.13 ns later at the slow corner,
+0.11 ns later at the typical and 0.07 ns later at the fast one (the
+host_clk ones 0.01 to 0.02 ns later), so the sign-off's port slacks can differ from those of
+a flat run with these files and the hand-off SPEF by up to those
+amounts.

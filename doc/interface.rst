@@ -326,9 +326,10 @@ data zero and TIME_HIGH keeps its earlier value.
      - zero
 
 Counting in core edges, a STATUS or ERROR read whose address handshake is
-sampled at edge H shows the state as sampled at edge H + 2. A record
-skipped at frame boundary b shows in LATE from the reads whose handshake
-is at b + 4 or later.
+sampled at edge H shows the state as sampled at edge H + 2. A restart
+sampled at edge R shows in TIME_RUN from the reads whose handshake is at R
+or later. A record skipped at frame boundary b shows in LATE from the reads
+whose handshake is at b + 4 or later.
 
 A memory write (EVENT, WEIGHT, WAVE) is refused with SLVERR while
 SWAP_PENDING or SHADOW_BUSY is set. Memory reads are never refused. A

@@ -301,9 +301,9 @@ swap the channels of the old table's last record still read the old half,
 which is now the shadow. STATUS.SWAP_PENDING is set from the request until
 the swap is taken. STATUS.SHADOW_BUSY is set from the edge at which the
 swap is taken until every channel has fetched its last word from the old
-half, and for at most two frames after the last record's event when no
-channel fetches from it. Host writes to the shadow half are refused with
-SLVERR while either bit is set.
+half, and, when no channel fetches from it, up to at most the 20th core
+edge after the frame boundary of the last record's event. Host writes to
+the shadow half are refused with SLVERR while either bit is set.
 
 A swap request while one is pending has no effect. A core reset that
 enters before the edge at which the swap is taken cancels it, and one that
@@ -548,12 +548,11 @@ The core-net transition limit is 1.5 ns.
 The sign-off covers a junction temperature of 100 C at the slow corner
 (ss_100C_1v60, setup) and -40 C at the fast corner (ff_n40C_1v95, hold),
 with the typical corner at 25 C. The kit's other temperature at the same
-voltages lies outside it. The hand-off analyses of release 1.4 found that
-functional setup misses by about 1.09 ns at ss_n40C_1v60 in the complex
-multiplier's final sum, and that transition there exceeds the slow
-corner's limits on some pins, while hold at ff_100C_1v95 passes. Setup
-on the slow process at 1.60 V is therefore signed off at a junction temperature
-of 100 C only. Temperatures between -40 C and 100 C were not timed.
+voltages lies outside it. At ss_n40C_1v60 functional setup misses, while
+hold at ff_100C_1v95 passes (integration notes, Crosstalk, temperature
+and currents, which give the figures). Setup on the slow process at
+1.60 V is therefore signed off at a junction temperature of 100 C only.
+Temperatures between -40 C and 100 C were not timed.
 
 .. list-table:: Port budgets inside the block
    :header-rows: 1
@@ -669,6 +668,15 @@ ports of a macro was tried and gave 0.8 to 1.7 ns of slew at the far
 pin, because its wire runs round the macro. The host tree is small and
 is padded at its root to the core tree's mean latency at the registers
 where the two domains meet.
+
+No cell of the tree stands more than 500 um from a cell that it drives,
+and every level above the registers has the tree's rule of double
+spacing. Every clock net switches twice a period at its full load, and
+its whole current passes the wire at its driver's pin, which the router
+draws at the minimum width of met1 or met2 (0.14 um) whatever rule the
+net has. The bound and the spacing keep each clock net's load small
+enough for that wire to stay within the kit's RMS current limit derated
+to 100 C (integration notes, Crosstalk, temperature and currents).
 
 The tree is built on wire estimates that follow the slow corner's
 extraction rules, and after detailed routing it is evened out again on
