@@ -14,6 +14,57 @@ rest on the SRAM macros' typical-only view and on the specification's
 5 mW per macro, so they are estimates (run record First routed database
 and whole sign-off).
 
+Release 1.6
+-----------
+
+Release 1.6 lays both revisions out anew from the RTL of release 1.5 with
+no cell of the clock tree more than 500 um from a cell that it drives and
+the tree's rule of double spacing on every level above the registers
+(run record Clock net currents). The layouts of release 1.5 put six
+core_clk nets over the kit's RMS current limit derated to 100 C on the
+minimum-width wire at their driver's pin, up to 1.314 of it, where
+release 1.4 had listed three up to 1.181. Every clock net of both
+revisions is now within the limit (0.957 of it at most), and make analyses
+fails when one is not. The function, the outline, the pins, the supply
+pins and the port budgets are unchanged; every layer of the layout
+changes.
+
+The deeper trees (about 3.9 ns of mean clock arrival at the slow
+corner, against 3.3 ns) have 1,196 cells in the core tree for 1,113. The
+layouts have 0.20 ns more functional setup slack (1.307 ns), more hold
+buffers (0.95% of the cell area, against 0.78%) and 0.55 mW more power at
+the workload (24.130 mW, 9.3 mW of it in the clock network). Hold at the
+fast corner is 0.055 ns (base) and 0.035 ns (qualification), whose ECO
+touched 413 instances (1.16%). The
+crosstalk bound of the hand-off analyses is better than release 1.4's for
+setup (-0.254 ns against -1.093 ns) and for hold at the fast corner
+(-0.349 ns against -0.383 ns), and worse for hold at the slow corner
+(-0.585 ns against -0.383 ns), since the deeper trees carry more coupling
+between the ports and the capturing registers.
+
+Status
+~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a clean checkout
+of commit 7f7fe42 with the locked files beside it and an empty build
+folder ended in SIGNOFF PASS rfseq (29 checks, the record written) and
+SIGNOFF PASS rfseq_qual (30 checks) with every own check passing, in
+50 min 27 s (2026-12-23 07:56:19 to 08:46:46 UTC), and its figures are
+those of runs/signoff.csv. ``make analyses NUM_CORES=8`` then took
+9 min 58 s and printed 36 bounds met, 12 missed and 6 findings, every
+clock net of both revisions within the limit, and ``make layout-hashes``
+found the four DEFs and GDS files equal to runs/layout_hashes.tsv (run
+record Clock net currents, Figures). The commits after 7f7fe42 change
+documents and records only. Nothing is on the pending list.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` (through ``.ci/run``) passed on a clean checkout of 7f7fe42
+with the locked files beside it and an empty HOME, in 344 s (5 min
+44 s), with 79 tests of the project's own checks, the clock current
+check's among them.
+
 Release 1.5
 -----------
 

@@ -254,6 +254,25 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 0 (DRC, router), LVS clean, no antenna
      - 410,604 and 411,530
      - 48.87%
+   * - 17_clock_currents, -distance_between_buffers 420 (working build of 14a68d4, superseded)
+     - GDS of both revisions, SIGNOFF PASS on each with every own check
+     - 1.032 (base), 1.029 (qualification)
+     - 0
+     - 0.078 (base), 0.055 (qualification)
+     - not recorded
+     - 0 (DRC, router), LVS clean, no antenna
+     - 416,319 and 417,203
+     - 48.95%
+   * - 17_clock_currents, clean checkout of 7f7fe42 (release 1.6, recorded)
+     - GDS of both revisions, SIGNOFF PASS on each (recorded) with every own check; DEFs and GDS files
+       equal to the recorded hashes
+     - 1.307 (base), 1.305 (qualification)
+     - 0
+     - 0.055 (base), 0.035 (qualification)
+     - not recorded
+     - 0 (DRC, router), LVS clean, no antenna
+     - 417,094 and 418,350
+     - 48.96%
 
 12_worst_paths reads the routed layouts of releases 1.0 and 1.1 (worst setup and hold paths, ten worst
 hold endpoints) and traces why release 1.0's setup slack fell from 0.859 to 0.554 ns; it builds no
@@ -265,4 +284,6 @@ crosstalk bound, and holds their currents to the kit's electromigration limits; 
 The release run of 113a031 rebuilt the four revisions of release 1.3 unchanged, signed them off and ran
 the analyses on them (record Hand-off analyses, Release run). 16_port_repairs lays both revisions out anew
 from the repaired RTL with the mute in it; its runs settle how the AXI4-Lite readies reach their ports and
-how the added logic fits the outline.
+how the added logic fits the outline. 17_clock_currents bounds the clock
+net currents of both revisions by the shape of the tree; its runs compare wide rules, repeaters and
+bounds on the way between tree cells by the electromigration and crosstalk analyses.
