@@ -6,11 +6,11 @@ their narrowest met2 wire, up to 1.314 (clknet_4_3_0_clk), where release 1.4 had
 1.181 (make analyses, electromigration of the signal nets: the whole net's RMS current, every coupling
 doubled, on its narrowest wire of each layer). Release 1.6 lays both revisions out anew with a bound on
 the way between clock tree cells and the tree's rule of double spacing on every level above the
-registers, and make analyses now fails when a clock net exceeds the limit. Each
-run below is the base revision built by the flow from the committed sources at NUM_CORES=8, extracted
-with the sign-off's kind of extraction at maximum RC with every coupling doubled, and read by
-analyses/em_signal.tcl; the tree figures are the tree builder's own at the tree stage (CTS-0018,
-CTS-0901).
+registers, and make analyses now fails when a clock net exceeds the limit. Each run below is the base
+revision built by the flow at NUM_CORES=8 from the sources of release 1.5 with the change that its row
+names, extracted with the sign-off's kind of extraction at maximum RC with every coupling doubled and
+read by analyses/em_signal.tcl; the tree figures are the tree builder's own at the tree stage
+(CTS-0018, CTS-0901), and the crosstalk figures are make analyses' bound on the same layouts.
 
 Cause
 -----
@@ -75,7 +75,7 @@ Attempts
    * - -apply_ndr full alone
      - 1,113, 3.03 to 3.30 ns
      - 1,409, 1.318 (clknet_4_3_0_clk), 7
-     - rejected: the six nets already had the rule of double spacing
+     - rejected: the rule changes little on this tree
    * - -distance_between_buffers 500 and -apply_ndr full
      - 1,196, 3.57 to 3.88 ns
      - 1,501, 0.956 (clknet_10_16_0_clk), 0
@@ -104,9 +104,10 @@ The bound limits the way from a tree cell to each cell it drives, not a net's wh
 three loads in different directions can still reach 1,000 um; the ratio therefore does not fall
 steadily with the bound, and each value was judged on its routed layout. The tree builder gives its
 rule of double spacing (CTS_NDR_0: the layers' widths, 0.40 um on met1 and 0.64 um on met2) to the upper
-half of the levels unless told otherwise; on every level above the registers it takes the coupling off
-the mid-level trunks, which lowers their load by enough to bring the last net of the 500 um tree
-(clknet_12_7_0_clk, 1.113) to 0.895.
+half of the levels unless told otherwise. On every level above the registers, with the 500 um bound,
+the last net over (clknet_12_7_0_clk) carries 278 fF with an edge of 0.232 ns, against 312 fF and
+0.188 ns, and reads 0.895 against 1.113; on the tree of release 1.5 the same rule left seven nets over
+(1.318 worst).
 
 The tree builder's latency grows with the bound, and the host tree's root pads follow it, since the two
 trees must meet within 0.25 ns where the domains meet. A repeater put on a routed trunk delays its far
@@ -153,11 +154,12 @@ latency and falls with the rule of double spacing on more levels:
      - -0.476 (scan_in[5])
      - -0.321
 
-The specification's targets are the sign-off's, which time each coupling once and pass on every
-layout above; the crosstalk bound is a finding for the chip team. Release 1.6 takes the 500 um tree with
-the rule of double spacing above the registers: its clock net currents are within the kit's limit, its
-crosstalk bound is better than release 1.4's for setup and for hold at the fast corner, and its hold
-bound at the slow corner (-0.476 ns) is worse than the -0.383 ns that release 1.4 gave.
+The specification's targets are the sign-off's, which time each coupling once; the crosstalk bound is
+a finding for the chip team. Release 1.6 takes the 500 um tree with the rule of double spacing above
+the registers: its clock net currents are within the kit's limit, its crosstalk bound is better than
+release 1.4's for setup and for hold at the fast corner, and its hold bound at the slow corner
+(-0.476 ns, -0.585 ns on the qualification revision) is worse than the -0.383 ns that release 1.4
+gave.
 
 Figures
 -------
