@@ -55,15 +55,24 @@ those of runs/signoff.csv. ``make analyses NUM_CORES=8`` then took
 clock net of both revisions within the limit, and ``make layout-hashes``
 found the four DEFs and GDS files equal to runs/layout_hashes.tsv (run
 record Clock net currents, Figures). The commits after 7f7fe42 change
-documents and records only. Nothing is on the pending list.
+documents and records only. Release 1.6 is the commit that records the
+release run below. ``make signoff SIGNOFF_ARGS=--release NUM_CORES=8`` on
+a clean clone of 482e53d, the first commit with the records, ended in
+SIGNOFF PASS rfseq (30 checks, the record check among them, 19 of 19
+items) and rfseq_qual (31) with every own check passing, in 51 min 10 s
+(2026-12-23 09:01:35 to 09:52:45 UTC). ``make analyses NUM_CORES=8``
+took 10 min 21 s and printed the same 36 bounds met, 12 missed and
+6 findings line for line, and ``make layout-hashes`` found 4 of 4 equal
+(run record Clock net currents, Release run). Nothing is on the pending
+list.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make ci`` (through ``.ci/run``) passed on a clean checkout of 7f7fe42
-with the locked files beside it and an empty HOME, in 344 s (5 min
-44 s), with 79 tests of the project's own checks, the clock current
-check's among them.
+``make ci`` (through ``.ci/run``) passed on clean checkouts of 7f7fe42
+and 482e53d with the locked files beside them and an empty HOME, in
+344 s and 333 s, with 79 tests of the project's own checks, the clock
+current check's among them.
 
 Release 1.5
 -----------

@@ -249,6 +249,17 @@ agree with flat timing within 0.031 ns at the ports but the reset bounds. The si
 puts the core_clk reference registers 0.133, 0.106 and 0.073 ns later at the slow, typical and fast
 corners than the hand-off SPEF, and the host_clk ones 0.010 to 0.022 ns later.
 
+Release run
+-----------
+
+Commit 482e53d, the first with the records above, was cloned clean with the locked files beside it and
+built in an empty build folder (2026-12-23 09:01:35 to 10:03:16 UTC). ``make signoff
+SIGNOFF_ARGS=--release NUM_CORES=8`` ended in SIGNOFF PASS rfseq (30 checks, the record check among
+them, 19 of 19 items) and SIGNOFF PASS rfseq_qual (31 checks), with every own check passing, in
+3,070 s. ``make analyses NUM_CORES=8`` took 621 s and printed 36 bounds met, 12 missed and 6 findings,
+line for line those of the figures above, and ``make layout-hashes`` found the four DEF and GDS files
+equal to runs/layout_hashes.tsv (4 of 4).
+
 Not run or not checked
 ----------------------
 

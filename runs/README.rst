@@ -273,6 +273,16 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 0 (DRC, router), LVS clean, no antenna
      - 417,094 and 418,350
      - 48.96%
+   * - 17_clock_currents, release run of 482e53d (release 1.6)
+     - GDS of both revisions, SIGNOFF PASS on each with every own check; DEFs and GDS files equal to the
+       recorded hashes
+     - 1.307 (base), 1.305 (qualification)
+     - 0
+     - 0.055 (base), 0.035 (qualification)
+     - not recorded
+     - 0 (DRC, router), LVS clean, no antenna
+     - 417,094 and 418,350
+     - 48.96%
 
 12_worst_paths reads the routed layouts of releases 1.0 and 1.1 (worst setup and hold paths, ten worst
 hold endpoints) and traces why release 1.0's setup slack fell from 0.859 to 0.554 ns; it builds no
