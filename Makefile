@@ -50,7 +50,9 @@ PLACED_DEF := $(RESULTS)/3_place.def
 CTS_INPUTS := flow/config.mk $(ESTIMATES_TCL) flow/macro_pins.tcl flow/clock_leaves.tcl flow/cts_repair.tcl flow/host_latency.tcl \
 	flow/port_buffers.tcl $(FLOW_SDC)
 GRT_INPUTS := flow/config.mk flow/macro_pins.tcl flow/global_route.tcl flow/antennas.tcl flow/port_buffers.tcl
-ROUTE_INPUTS := flow/config.mk $(ROUTE_TCL) flow/host_latency.tcl
+# the crosstalk pass's scripts (crosstalk_repair below)
+CROSSTALK_INPUTS := eco/crosstalk_repair.tcl eco/freeze.tcl analyses/extract.tcl analyses/spef_coupling.py
+ROUTE_INPUTS := flow/config.mk $(ROUTE_TCL) flow/host_latency.tcl $(CROSSTALK_INPUTS)
 FINISH_INPUTS := flow/config.mk flow/gds_pins.py
 FINAL_GDS := $(BUILD)/final/rfseq.gds
 # chain lengths as the spare cells left them
@@ -72,6 +74,37 @@ FLOW_OVERRIDES = $(sort $(filter-out SIGNOFF_ARGS=%,$(MAKEOVERRIDES)))
 # a name in the constraints that matches nothing, or a failed step, stops the flow
 define check_logs
 	@! grep -H -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)|\[ERROR' $(1)
+endef
+
+# crosstalk pass on a routed database, the last step of both revisions' layouts: the sign-off's kind of
+# extraction of its layout (the hand-off analyses' own, OpenRCX with the kit's rules at the slow corner),
+# copies with every coupling doubled and removed, and eco/crosstalk_repair.tcl, which repairs setup under
+# that bound up to CROSSTALK_SETUP_MARGIN and pads the ends whose hold under it misses by more than
+# CROSSTALK_HOLD_MARGIN. The hand-off analyses measure the result on the final layouts. It writes 6_final.odb,
+# .def and .v in its work folder.
+CROSSTALK_HOLD_MARGIN := -0.2
+CROSSTALK_SETUP_MARGIN := 0.1
+# $(1) work folder, $(2) routed database, $(3) SDC
+define crosstalk_repair
+	rm -rf $(1) && mkdir -p $(1)
+	echo 'read_db $(2); write_def $(1)/routed.def' > $(1)/def.tcl
+	$(LAYOUT_RUN) $(1)/def.tcl > $(1)/def.log 2>&1 || { tail -20 $(1)/def.log; exit 1; }
+	LEF_FILES='$(LEF_FILES)' DEF_FILE=$(1)/routed.def KIT_TECH_LEF=$(KIT_TECH_LEF) \
+		RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre SPEF_FILE=$(1)/slow.spef \
+		openroad -no_splash -no_init -threads 1 -exit analyses/extract.tcl > $(1)/extract.log 2>&1 \
+		|| { tail -20 $(1)/extract.log; exit 1; }
+	python3 analyses/spef_coupling.py $(1)/slow.spef $(1)/slow_doubled.spef --scale 2 > $(1)/doubled.log
+	python3 analyses/spef_coupling.py $(1)/slow.spef $(1)/slow_zeroed.spef --scale 0 > $(1)/zeroed.log
+	START_DATABASE=$(2) OUT_DIR=$(1) OUT_NAME=6_final PASS_SDC=$(3) \
+		CORNER_LIBS='$(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)' \
+		SPEF_LATE=$(1)/slow_doubled.spef SPEF_EARLY=$(1)/slow_zeroed.spef \
+		CROSSTALK_HOLD_MARGIN=$(CROSSTALK_HOLD_MARGIN) CROSSTALK_SETUP_MARGIN=$(CROSSTALK_SETUP_MARGIN) \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FILL_CELLS='$(FILL_MASTERS)' ESTIMATES_TCL=$(ESTIMATES_TCL) \
+		DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(LAYOUT_RUN) eco/crosstalk_repair.tcl > $(1)/pass.log 2>&1 \
+		|| { tail -20 $(1)/pass.log; exit 1; }
+	$(call check_logs,$(1)/pass.log)
+	grep '^crosstalk pass' $(1)/pass.log
+	rm -f $(1)/slow.spef $(1)/slow_doubled.spef $(1)/slow_zeroed.spef $(1)/routed.def
 endef
 
 # wall time of each stage, in build/flow/stage_times.txt
@@ -161,13 +194,19 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(call check_logs,$(LOGS)/5_1_*.log)
 
 $(STAMPS)/route.sum: FORCE | $(RESULTS)/5_1_grt.odb
-	$(call stamp,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(ROUTE_INPUTS) tools/flow.mk,$(FLOW_OVERRIDES))
+	$(call stamp,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(ROUTE_INPUTS) tools/flow.mk,$(FLOW_OVERRIDES) $(CROSSTALK_HOLD_MARGIN) $(CROSSTALK_SETUP_MARGIN))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(call start_clock,detailed_route)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stop_clock,detailed_route)
 	$(call check_logs,$(LOGS)/5_2_*.log $(LOGS)/5_3_*.log)
+	@# the routed database is kept as 5_4_routed.odb, and the crosstalk pass's result becomes 5_route.odb
+	$(call start_clock,crosstalk)
+	mv $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.odb
+	$(call crosstalk_repair,$(BUILD)/crosstalk,$(RESULTS)/5_4_routed.odb,constraints/rfseq_func.sdc)
+	cp $(BUILD)/crosstalk/6_final.odb $(RESULTS)/5_route.odb
+	$(call stop_clock,crosstalk)
 
 # final database, DEF, netlist and GDS; the GDS gets its pin shapes on the drawing datatype too
 $(STAMPS)/finish.sum: FORCE | $(RESULTS)/5_route.odb
@@ -221,12 +260,13 @@ $(HANDOFF)/rfseq_%.lib $(HANDOFF)/rfseq_%.spef: $(FINAL_GDS) $(HANDOFF)/views.sd
 	$(call check_logs,$(HANDOFF)/views_$*.log)
 
 # qualification revision: a timing ECO on the routed base. The first pass repairs transition and setup at the
-# slow corner, the second hold at the fast one; each routes and extracts its own rounds.
+# slow corner, the second hold at the fast one; each routes and extracts its own rounds. The crosstalk pass
+# (crosstalk_repair above) ends it, as it ends the base's routing.
 ECO := build/eco
 ECO_FINAL := $(ECO)/final
 ECO_RESULTS := $(ORFS_WORK)/results/sky130hd/rfseq/qual
 ECO_GDS := $(ECO_FINAL)/rfseq.gds
-ECO_INPUTS := eco/eco.tcl eco/coupled_nets.tcl $(ECO_REPAIR) constraints/rfseq_func.sdc constraints/rfseq_qual_func.sdc
+ECO_INPUTS := eco/eco.tcl $(CROSSTALK_INPUTS) eco/coupled_nets.tcl $(ECO_REPAIR) constraints/rfseq_func.sdc constraints/rfseq_qual_func.sdc
 ECO_COUNTS := $(ECO_FINAL)/touched_instances.tsv
 RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 FILL_MASTERS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
@@ -263,7 +303,7 @@ endef
 eco: $(ECO_GDS)
 
 $(STAMPS)/eco.sum: FORCE | $(FINAL_GDS)
-	$(call stamp,$(FINAL_ODB) $(ECO_INPUTS) tools/flow.mk,$(ECO_SETTINGS) $(COUPLED_THRESHOLD) $(COUPLED_TRANSITION) $(FLOW_OVERRIDES))
+	$(call stamp,$(FINAL_ODB) $(ECO_INPUTS) tools/flow.mk,$(ECO_SETTINGS) $(COUPLED_THRESHOLD) $(COUPLED_TRANSITION) $(CROSSTALK_HOLD_MARGIN) $(CROSSTALK_SETUP_MARGIN) $(FLOW_OVERRIDES))
 
 $(ECO_GDS): $(STAMPS)/eco.sum
 	rm -rf $(ECO) $(ECO_RESULTS) $(ORFS_WORK)/logs/sky130hd/rfseq/qual
@@ -273,11 +313,12 @@ $(ECO_GDS): $(STAMPS)/eco.sum
 	$(call coupled_nets,$(ECO)/slow/6_final.def)
 	$(call eco_pass,coupled,$(ECO)/slow/6_final.odb,ss_100C_1v60,max,0.0,-skip_hold,NET_LIST=$(ECO)/coupled/nets.txt REPAIR_TRANSITION=$(COUPLED_TRANSITION))
 	$(call eco_pass,fast,$(ECO)/coupled/6_final.odb,ff_n40C_1v95,min,0.02,-skip_design)
-	cp $(ECO)/fast/6_final.odb $(ECO)/fast/6_final.def $(ECO_RESULTS)/
+	$(call crosstalk_repair,$(ECO)/crosstalk,$(ECO)/fast/6_final.odb,constraints/rfseq_qual_func.sdc)
+	cp $(ECO)/crosstalk/6_final.odb $(ECO)/crosstalk/6_final.def $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=qual do-gds
 	$(call stop_clock,eco)
 	python3 flow/gds_pins.py --in $(ECO_RESULTS)/6_final.gds --out $@
-	cp $(ECO)/fast/6_final.odb $(ECO)/fast/6_final.def $(ECO)/fast/6_final.v $(ECO_FINAL)/
+	cp $(ECO)/crosstalk/6_final.odb $(ECO)/crosstalk/6_final.def $(ECO)/crosstalk/6_final.v $(ECO_FINAL)/
 
 # instances touched by the ECO, macros and supply wiring against the base, and the hold buffer share
 eco-changes: $(ECO_GDS)
