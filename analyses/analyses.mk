@@ -1,7 +1,8 @@
 # hand-off analyses of the two revisions as built by make signoff: timing at the kit's other temperature,
 # a crosstalk bound and electromigration. They build nothing and judge nothing for sign-off: a bound that is
-# missed is printed as missed, and the target fails when an analysis cannot run or when a clock net of either
-# revision exceeds the derated electromigration limit (analyses/clock_em_check.py).
+# missed is printed as missed, and the target fails when an analysis cannot run, when a clock net of either
+# revision exceeds the derated electromigration limit (analyses/clock_em_check.py), or when the crosstalk
+# bound's hold is past the -0.38 ns that the integration notes give (analyses/crosstalk_hold_check.py).
 .PHONY: analyses analyses-run analyses-tests layout-hashes layout-hashes-fails
 
 ANALYSES := build/analyses
@@ -119,6 +120,7 @@ analyses:
 		echo "hand-off analyses: $$met bounds met, $$missed missed, $$findings findings"
 	@grep -E ': (missed|finding)' $(ANALYSES)/summary.txt || true
 	python3 analyses/clock_em_check.py $(foreach revision,$(ANALYSIS_REVISIONS),$(ANALYSES)/em/$(revision)/signal.txt)
+	python3 analyses/crosstalk_hold_check.py $(foreach revision,$(ANALYSIS_REVISIONS),$(ANALYSES)/crosstalk/$(revision)/report.txt)
 
 # each analysis script on a bad input and on a malfunction. The crosstalk summary takes the sessions of the base
 # revision in shift mode at the fast corner, where the setup bound is met with margin.

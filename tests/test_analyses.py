@@ -165,6 +165,41 @@ def test_clock_check_fails_on_a_summary_that_disagrees(tmp_path):
     assert "disagrees" in output
 
 
+# hold under the crosstalk bound against the integration notes' figure
+
+def test_crosstalk_hold_check_fails_past_the_figure():
+    code, output = run("analyses/crosstalk_hold_check.py", CASES / "crosstalk" / "hold_past.txt")
+    assert code == 1
+    assert ("crosstalk hold qual: FAIL, the bound's hold is past -0.38 ns: func ss_100C_1v60 -0.585 ns, "
+            "shift ss_100C_1v60 -0.585 ns") in output
+
+
+def test_crosstalk_hold_check_passes_within_the_figure():
+    code, output = run("analyses/crosstalk_hold_check.py", CASES / "crosstalk" / "hold_within.txt")
+    assert code == 0, output
+    assert "crosstalk hold qual: pass" in output
+
+
+def test_crosstalk_hold_check_fails_on_a_missing_corner(tmp_path):
+    lines = (CASES / "crosstalk" / "hold_within.txt").read_text().splitlines()
+    cut = [line for line in lines if not line.startswith("crosstalk qual hold_shift_ff_n40C_1v95:")]
+    assert len(cut) == len(lines) - 1
+    (tmp_path / "cut.txt").write_text("\n".join(cut) + "\n")
+    code, output = run("analyses/crosstalk_hold_check.py", tmp_path / "cut.txt")
+    assert code == 1
+    assert "no hold summary line for shift at ff_n40C_1v95" in output
+
+
+def test_crosstalk_hold_check_fails_on_a_summary_that_disagrees(tmp_path):
+    text = (CASES / "crosstalk" / "hold_past.txt").read_text()
+    changed = text.replace("hold_func_ss_100C_1v60: missed, worst -0.585", "hold_func_ss_100C_1v60: missed, worst -0.285")
+    assert changed != text
+    (tmp_path / "changed.txt").write_text(changed)
+    code, output = run("analyses/crosstalk_hold_check.py", tmp_path / "changed.txt")
+    assert code == 1
+    assert "disagrees" in output
+
+
 # layout hashes
 
 def record(kind, body=b""):
