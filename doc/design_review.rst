@@ -373,7 +373,8 @@ layout. The review of that plan found five faults.
        Spread at the port registers and the domain offset are given as early and late ranges.
      - make analyses, crosstalk (run record Hand-off analyses, Crosstalk): the bound misses functional
        setup at the slow corner and hold at both corners on every revision, listed with their paths and
-       neighbours
+       neighbours; from release 1.7 both revisions end with a crosstalk pass against the bound, and make
+       analyses fails when the bound's hold is past -0.38 ns (run record Crosstalk pass)
    * - H2
      - An RMS current from switched capacitance and toggle rate alone is an average: a 0.15 pF clock net
        at 1.95 V with 0.1 ns edges averages 23 to 47 uA but carries about 0.43 mA RMS, half of a 0.14 um

@@ -66,6 +66,21 @@ pins and timing budgets are unchanged. A later fix that uses them changes
 the block's masks from mcon upwards only, and comes with new views of the
 revision that it fixes.
 
+Release 1.7
+-----------
+
+Release 1.7 keeps the clock trees, the function, the outline, the pins
+and their order, the supply pins and the port budgets of release 1.6,
+and ends both revisions' layouts with a crosstalk pass: setup at the
+slow corner is repaired under the crosstalk bound of the hand-off
+analyses, and hold ends that miss that bound by more than 0.2 ns are
+padded (Crosstalk, temperature and currents). The base revision gains 72
+hold buffers and 15 resized cells, the qualification revision 43 more
+hold buffers and 9 resized cells; the clock network is not touched, so
+the clock arrivals of release 1.6 stand (run record Crosstalk pass).
+The cells and wires of the signal layers change, so the chip takes all
+masks from the cells up and the new views.
+
 Release 1.6
 -----------
 
@@ -251,11 +266,11 @@ Crosstalk, temperature and currents
 The block's sign-off times setup at ss_100C_1v60 and hold at ff_n40C_1v95
 (and tt_025C_1v80), with each coupling capacitance counted once, as if to
 ground. The hand-off analyses (``make analyses``) go beyond that on the
-delivered layouts of both revisions (run record Clock net currents,
+delivered layouts of both revisions (run record Crosstalk pass,
 Figures). The chip team should take these results into its own sign-off:
 
 - Temperature. At ss_n40C_1v60 functional setup misses by 0.718 ns (base)
-  and 0.721 ns (qualification) in the interpolator's coefficient
+  and 0.720 ns (qualification) in the interpolator's coefficient
   products, because the kit's cells are slower cold at 1.60 V. The block
   is therefore signed off for a junction temperature of 100 C at the slow
   corner and -40 C at the fast corner only. Operation near -40 C at
@@ -263,17 +278,20 @@ Figures). The chip team should take these results into its own sign-off:
   0.040 ns qualification), and shift-mode setup keeps 2.07 ns cold.
   Transition at ss_n40C_1v60 exceeds the slow corner's limit on 11 pins
   of the base revision (1.585 ns worst against 1.5 ns, with one driver
-  over its capacitance limit) and on 1,437 pins of the qualification
+  over its capacitance limit) and on 1,426 pins of the qualification
   revision (against 1.0 ns).
 - Crosstalk. With every neighbour switching against late arrivals and
-  with early ones, functional setup at the slow corner misses by up to
-  0.225 ns (base) and 0.254 ns (qualification) on the host port's write
-  data into the memory port, and hold misses by up to 0.476 and 0.585 ns
-  at the slow corner (scan inputs) and 0.321 and 0.349 ns at the fast
-  corner (host write data), mostly from coupling on the clock trees. This
-  is a bound without a noise engine, and no glitch analysis was made. A
-  chip flow with crosstalk-aware timing should time the block flat from
-  its SPEF, which keeps the coupling capacitances.
+  with early ones, functional setup at the slow corner is met (0.149 ns
+  base, 0.146 ns qualification), and hold misses by up to 0.166 and
+  0.255 ns at the slow corner (a memory port mask into an SRAM, and a
+  sequencer time input) and 0.321 and 0.306 ns at the fast corner (host
+  write data), mostly from coupling on the clock trees: hold misses by up
+  to 0.321 ns at both corners. Both layouts end with a crosstalk pass
+  against this bound at the slow corner, and make analyses fails when the
+  hold bound is past 0.38 ns. This is a bound without a noise engine,
+  and no glitch analysis was made. A chip flow with crosstalk-aware
+  timing should time the block flat from its SPEF, which keeps the
+  coupling capacitances.
 - Currents. Every grid strap, rail and via array carries at most 0.59 of
   its limit derated to 100 C at the IR analysis's load. Every clock net
   stays within the derated RMS limit when its whole current, with every

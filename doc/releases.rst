@@ -14,6 +14,67 @@ rest on the SRAM macros' typical-only view and on the specification's
 5 mW per macro, so they are estimates (run record First routed database
 and whole sign-off).
 
+Release 1.7
+-----------
+
+Release 1.7 ends both revisions' layouts with a crosstalk pass (run
+record Crosstalk pass). The layouts of release 1.6 put the crosstalk
+bound's hold at the slow corner at -0.476 ns (base) and -0.585 ns
+(qualification), past the 0.38 ns that the integration notes gave for
+that listed miss. The pass extracts the routed layout as the hand-off
+analyses do, reads it with every coupling doubled for late arrivals and
+removed for early ones, repairs setup at the slow corner up to 0.1 ns
+and pads the hold ends that miss by more than 0.2 ns. It runs after the
+base's detailed routing and after the qualification ECO's fast pass,
+with the clock network, macros, pins and grid held. The crosstalk bound's
+hold is now -0.166 and -0.255 ns at the slow corner and -0.321 and
+-0.306 ns at the fast corner, and its setup is met (0.149 and 0.146 ns,
+against -0.225 and -0.254 ns). make analyses fails when the bound's hold
+of either revision is past -0.38 ns (analyses/crosstalk_hold_check.py).
+The clock trees, the function, the outline, the pins, the supply pins
+and the port budgets are those of release 1.6.
+
+The base gains 72 hold buffers (749 in all, 1.02% of the cell area) and
+the qualification revision 43 more (792, 1.05%); the ECO now touches 466
+instances (1.30%). Hold at the fast corner is 0.062 ns (base) and
+0.053 ns (qualification), setup 1.307 and 1.305 ns, and the power at the
+workload 24.131 and 24.143 mW. The clock report gives the spreads of
+release 1.6 within 1 ps (core_clk 0.336 ns on both, domains 0.025 and
+0.026 ns apart).
+
+Status
+~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a clean checkout
+of commit b1933ca with the locked files beside it and an empty build
+folder ended in SIGNOFF PASS rfseq (29 checks, the record written) and
+SIGNOFF PASS rfseq_qual (30 checks) with every own check passing, in
+58 min 19 s (2026-12-23 14:48:42 to 15:47:01 UTC), and its figures are
+those of runs/signoff.csv. ``make analyses NUM_CORES=8`` then took
+12 min 22 s and printed 38 bounds met, 10 missed and 6 findings, with
+every clock net within its limit and the crosstalk bound's hold of both
+revisions at least -0.38 ns; runs/layout_hashes.tsv was written from the
+same build (run record Crosstalk pass, Figures). The release run of d1ac7e7, the first commit with the records, had
+not ended when this was written. Nothing
+is on the pending list.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` (through ``.ci/run``) on a clean checkout of d1ac7e7 had not
+ended when this was written.
+
+Open
+~~~~
+
+- The crosstalk bound still misses hold at both corners (up to 0.321 ns
+  at the fast corner), mostly from coupling on the clock trees. The pass
+  works at the slow corner only and pads the ends under -0.2 ns; its new
+  wires are read on estimates, so the qualification revision's worst
+  slow-corner end reads -0.255 ns where the pass's estimate read
+  -0.164 ns.
+- The other open items of release 1.6 stand (README, Open items).
+
 Release 1.6
 -----------
 

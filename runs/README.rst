@@ -283,6 +283,33 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 0 (DRC, router), LVS clean, no antenna
      - 417,094 and 418,350
      - 48.96%
+   * - 18_crosstalk_pass, clock nets above the registers on met3 to met5 (work tree, base)
+     - GDS of the base; make analyses' crosstalk sessions and clock current reading
+     - 1.237 (sign-off's kind of timing)
+     - 0
+     - 0.036
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+   * - 18_crosstalk_pass, hold pass only (work tree, both revisions)
+     - GDS of both revisions; make analyses' crosstalk sessions and clock current reading
+     - 1.307 (base), 1.305 (qualification)
+     - 0
+     - 0.061 (base), 0.053 (qualification)
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+   * - 18_crosstalk_pass, clean checkout of b1933ca (release 1.7, recorded)
+     - GDS of both revisions, SIGNOFF PASS on each (recorded) with every own check; make analyses passed
+     - 1.307 (base), 1.305 (qualification)
+     - 0
+     - 0.062 (base), 0.053 (qualification)
+     - not recorded
+     - 0 (DRC, router), LVS clean, no antenna
+     - 417,422 and 418,852
+     - 48.97%
 
 12_worst_paths reads the routed layouts of releases 1.0 and 1.1 (worst setup and hold paths, ten worst
 hold endpoints) and traces why release 1.0's setup slack fell from 0.859 to 0.554 ns; it builds no
@@ -296,4 +323,6 @@ the analyses on them (record Hand-off analyses, Release run). 16_port_repairs la
 from the repaired RTL with the mute in it; its runs settle how the AXI4-Lite readies reach their ports and
 how the added logic fits the outline. 17_clock_currents bounds the clock
 net currents of both revisions by the shape of the tree; its runs compare wide rules, repeaters and
-bounds on the way between tree cells by the electromigration and crosstalk analyses.
+bounds on the way between tree cells by the electromigration and crosstalk analyses. 18_crosstalk_pass
+ends both layouts with a pass against the crosstalk bound; its runs compare upper-layer clock trunks, a
+hold pass and a setup and hold pass by the same analyses.
