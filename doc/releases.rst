@@ -54,15 +54,25 @@ those of runs/signoff.csv. ``make analyses NUM_CORES=8`` then took
 12 min 22 s and printed 38 bounds met, 10 missed and 6 findings, with
 every clock net within its limit and the crosstalk bound's hold of both
 revisions at least -0.38 ns; runs/layout_hashes.tsv was written from the
-same build (run record Crosstalk pass, Figures). The release run of d1ac7e7, the first commit with the records, had
-not ended when this was written. Nothing
+same build (run record Crosstalk pass, Figures). The commits after b1933ca change
+records and documents only. Release 1.7 is the commit that records the
+release run below. ``make signoff SIGNOFF_ARGS=--release NUM_CORES=8``
+on a clean clone of d1ac7e7, the first commit with the records, ended in
+SIGNOFF PASS rfseq (30 checks, the record check among them, 19 of 19
+items) and rfseq_qual (31) with every own check passing, in 57 min 33 s
+(2026-12-23 16:00:32 to 16:58:05 UTC). ``make analyses NUM_CORES=8``
+took 10 min 24 s and printed the same 38 bounds met, 10 missed and
+6 findings line for line, and ``make layout-hashes`` found 4 of 4 equal
+(run record Crosstalk pass, Release run). Nothing
 is on the pending list.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make ci`` (through ``.ci/run``) on a clean checkout of d1ac7e7 had not
-ended when this was written.
+``make ci`` (through ``.ci/run``) passed on a clean checkout of d1ac7e7
+with the locked files beside it and an empty HOME, in 427 s while the
+release run shared the machine, with 83 tests of the project's own
+checks, the crosstalk hold check's four among them.
 
 Open
 ~~~~

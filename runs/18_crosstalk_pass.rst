@@ -166,6 +166,16 @@ DRC, LVS, antennas and routing are clean on both.
      - 11 pins (1.585 ns against 1.5), one driver over its capacitance limit
      - 1,426 pins against 1.0 ns
 
+Release run
+-----------
+
+Commit d1ac7e7, the first with the records, was cloned clean with the locked files beside it.
+``make signoff SIGNOFF_ARGS=--release NUM_CORES=8`` (2026-12-23 16:00:32 to 16:58:05 UTC, 3,453 s) ended in
+SIGNOFF PASS rfseq (30 checks, the record check 19 of 19 items) and SIGNOFF PASS rfseq_qual (31 checks),
+with every own check passing; its runs/signoff.csv was left unchanged. ``make analyses NUM_CORES=8`` took
+624 s and printed the summary of the recorded run line for line (38 met, 10 missed, 6 findings), and
+``make layout-hashes`` found 4 of 4 equal.
+
 Checks
 ------
 

@@ -310,6 +310,16 @@ standard cells without taps and fill, and utilization counts cells, taps and mac
      - 0 (DRC, router), LVS clean, no antenna
      - 417,422 and 418,852
      - 48.97%
+   * - 18_crosstalk_pass, release run of d1ac7e7 (release 1.7)
+     - GDS of both revisions, SIGNOFF PASS on each with every own check; DEFs and GDS files equal to the
+       recorded hashes
+     - 1.307 (base), 1.305 (qualification)
+     - 0
+     - 0.062 (base), 0.053 (qualification)
+     - not recorded
+     - 0 (DRC, router), LVS clean, no antenna
+     - 417,422 and 418,852
+     - 48.97%
 
 12_worst_paths reads the routed layouts of releases 1.0 and 1.1 (worst setup and hold paths, ten worst
 hold endpoints) and traces why release 1.0's setup slack fell from 0.859 to 0.554 ns; it builds no
